@@ -1,0 +1,827 @@
+==================
+Sasebo rename plan
+==================
+
+The design renames up to ten decoded RV64 integer operations per cycle for
+one core of the eight-core server chiplet. It eliminates register moves,
+gives zero idioms a reserved zero tag, shares physical tags through 2-bit
+counts and takes a checkpoint of the alias table for every group that holds a
+branch. It is built in ASAP7 for 850 MHz (a 1.176 ns period at SS, 0.63 V and
+100 C).
+
+The design has two levels. The tile, ``rename_tile``, is hardened once and
+placed eight times. Each tile also carries one pipeline stage of the
+interconnect's 512-bit spine bus. The stripe, ``rename_stripe``, is the top
+level. It holds the eight tiles in two rows of four, mirrored about the
+chiplet's interconnect spine, together with its own logic: the bus registers
+at the row ends, an APB slave with the configuration registers, the reset
+synchronizers, a TAP and the scan clock generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Cell ceiling in the limits
+   * - tile
+     - ``rename_tile``
+     - 8
+     - 30,000
+     - 60,000
+   * - stripe
+     - ``rename_stripe``
+     - 1
+     - 10,000 of its own
+     - 20,000
+
+The size parameter is ``NUM_PREGS``, the number of physical registers, planned
+at 192 and allowed from 160 to 256. It is set in one line of
+``rtl/rename_pkg.sv``. Tags are 8 bits at every size. Tag 0 is the zero tag,
+which is never allocated, counted or freed. After the first synthesis
+``NUM_PREGS`` is set, within its range, to bring the tile nearest 30,000
+cells. Every size and area in this document is a plan estimate until that
+synthesis.
+
+The alias table with its snapshot for branches follows the scheme of "The
+Design of a Register Renaming Unit", section 2.1, and the comparison of
+sources against older destinations follows its section 2.2. The free list,
+alias table and checkpoint table are described in the register renaming
+overview, sections Free List, Register Alias Table and Checkpoint Table. The
+custom circuits of those texts are background only. Here every structure is
+built from flip-flops and standard cells, because each is read at many ports
+or as a whole in one cycle and no SRAM macro fits.
+
+
+Renaming
+========
+
+Pipeline
+--------
+
+Edge t is the clock edge that ends cycle t. A transfer on a valid/ready port
+happens at the edge that ends a cycle in which both valid and ready are high.
+
+A group passes four stages, each ending in a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Loaded at
+     - Work
+   * - D
+     - transfer edge t
+     - The group is registered straight from the port, with the configuration
+       inputs. A skid register of one group keeps ``dec_ready`` a register.
+   * - C
+     - edge t+1
+     - Every source and destination is compared with each older destination
+       of its group and with the destinations of the group in R. The root of
+       each move and its rank are found. The results are registered as
+       one-hot selects.
+   * - R
+     - edge t+2
+     - The alias table is read at 20 source ports and 10 previous-destination
+       ports. The count of each move's entry tag is read.
+   * - A
+     - edge t+3 commits
+     - Each source and previous tag takes the newest of the in-group producer,
+       the previous group's final tag and the alias table value. Moves are
+       eliminated, zero idioms take tag 0 and the other destinations take
+       tags from the merged list. The alias table, a checkpoint, the counts
+       and the free vector are written and the output storage is loaded.
+
+When nothing stalls, ``ren_valid`` is high in cycle t+4, three edges after
+the transfer edge. The testbench asserts at most five cycles from transfer to
+output, as the requirements allow.
+
+D, C, R and A advance together on one advance signal, and bubbles keep their
+places. The advance is blocked only while A holds a group that cannot commit.
+A group in A cannot commit in a cycle when any of these holds:
+
+* The output storage (a main entry and a skid entry, two groups) is full as
+  registered at the start of the cycle.
+* The group has a valid branch op and no checkpoint is free at the start of
+  the cycle.
+* The merged list holds fewer tags than the group has possibly-allocating ops,
+  which are the ops with a destination that are not active zero idioms, moves
+  included.
+* The cycle is a restore cycle.
+
+Moves count as possibly-allocating because elimination is decided in A, in
+the same cycle as the check. A group that stalls in A holds the groups behind
+it, and a transfer at a blocked edge goes into the skid register.
+``dec_ready`` is high in a cycle when the skid register is empty at its start.
+The output storage pops at a transfer on ``ren_valid`` and ``ren_ready``, and
+the ``ren_*`` outputs come from the main entry's registers. With
+``ren_ready`` held high the storage never fills, so one group commits in
+every cycle.
+
+The only path that must close in one cycle between consecutive groups runs
+from A back to A. The previous group's final tags pass through the bypass
+select, elimination, the count of allocating ops and the buffer select into
+the next group's final tags. The picker, the compares and the table reads all
+start from registers and run beside this loop. Its budget is derived in
+section Sizes and margins.
+
+Destinations, sources and x0
+----------------------------
+
+An op has a destination when it is valid and its ``rd`` is not 0. An op
+without a destination allocates nothing, matches no compare and writes no
+table entry. Its ``ren_dst`` and ``ren_prev`` are 0 and its ``ren_eliminated``
+is 0. A source register 0 always reads tag 0. Lanes with ``dec_op_valid`` low
+give all tags 0. Both sources of every valid op are renamed, whether or not
+the op uses them.
+
+The tag of source register r (r not 0) of op i is the final tag of the
+youngest older op j < i of the group that has a destination with
+``rd[j] == r``. When there is none, it is r's mapping at group entry, which is
+the previous group's final tag if that group wrote r, and otherwise the alias
+table entry. An op's own destination never feeds its sources. ``ren_prev`` of
+op i is the same lookup for ``rd[i]``.
+
+Zero idioms and moves
+---------------------
+
+A zero idiom is active when ``dec_zero[i]``, ``cfg_zero_en`` and a
+destination are all present. It takes tag 0 as its ``ren_dst``, with no
+allocation and no count change. Its ``ren_prev`` is the old mapping and its
+``ren_eliminated`` is 0. An active zero idiom wins over the move flag.
+
+A move is ``mv rd, rs1`` with ``dec_move[i]`` set, a destination, and no active
+zero idiom. Its ``rs2`` is ignored.
+
+Move elimination
+----------------
+
+The root of move i is found in C by following ``rs1`` backwards through the
+group, by index:
+
+* When ``rs1`` is 0, the root is zero (tag 0).
+* When an older op j of the group is the youngest writer of ``rs1`` and j is
+  a move, the root of i is the root of j.
+* When that op j is not a move, the root is op j itself, which is an
+  allocating op or an active zero idiom (tag 0).
+* Otherwise the root is the entry register ``rs1``.
+
+The rank of move i is the number of older moves k < i with the same root. Two
+roots are the same when they are the same op index, the same entry register,
+or both zero. Roots are found before tags are known, so two entry registers
+that hold one tag are two roots. The allowance rule below keeps such a tag
+within its count.
+
+Each root has an allowance, judged from counts that may be up to two commits
+old:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Root
+     - Allowance
+   * - zero, an active zero idiom, or an entry register mapped to tag 0
+     - no limit
+   * - an allocating op of the group
+     - 2
+   * - an entry register whose mapping comes from op j of the previous
+       committed group
+     - 2 when op j allocated (it was neither eliminated nor a zero idiom) and
+       no move of that group was eliminated onto op j, otherwise 0
+   * - an entry register read from the alias table, tag T not 0
+     - 2 when T's count as read in R is at most 1 and no move was eliminated
+       onto T at the commit edge on which the group entered A or at the
+       commit edge before it, otherwise 0
+
+A move is eliminated when ``cfg_elim_en``, as captured with the group, is set
+and its rank is below its root's allowance. It then takes the root tag as its
+``ren_dst``, sets ``ren_eliminated`` and adds 1 to the root tag's count. Tag 0
+is never counted. Every other op with a destination that is not an active zero
+idiom allocates, moves included. A chain of moves therefore resolves to its
+root tag as far as the count allows.
+
+An allowance of 2 is only given when exactly one register holds the tag, so a
+tag gains at most two mappings per group and no count passes 3. For example,
+group 1 allocates T for ``x5`` and eliminates ``mv x6, x5`` onto it, so T's
+count becomes 2. Group 2 holds ``mv x7, x5`` and ``mv x8, x6``. Both roots are
+entry registers mapped to op j of group 1, onto which a move was eliminated,
+so both allowances are 0 and both moves allocate.
+
+The R read of a count can miss the two commits just before the group's own.
+A commit's count changes are applied one edge after it, and the value read in
+R is one edge older again. The allowance rule covers both missing commits.
+Releases only lower counts, so a late release can only make an allowance
+smaller than it could be, never larger.
+
+Allocation
+----------
+
+The free vector has one bit per tag, with a registered free count for each
+segment of 16 tags (12 segments at 192 tags). Every cycle the picker finds
+the first min(10, free) free tags in ascending order, from the free vector and
+segment counts as registered, so it never waits for the A stage.
+
+The merged list is the pre-picked buffer's valid entries, in order, followed
+by the picker's candidates. The k-th allocating op of a group (k = 0, 1, ... in
+slot order) takes list entry k. At every edge the buffer becomes list entries
+n to n+9, where n is the number of ops that allocate in a committing group and
+is 0 otherwise. The candidates that land at list positions below n+10 leave
+the free vector at that edge. The buffer therefore refills every cycle, also
+in a cycle in which no group commits. While ten tags are free the buffer is
+full at the start of every cycle, which sustains ten allocations per cycle.
+
+Allocation sets the tag's count to 1, applied one edge after the commit. The
+tag has already left the free vector when it entered the list.
+
+Sharing counts and release
+--------------------------
+
+A tag's count is the number of mappings that hold it, from 0 to 3.
+Allocation sets it to 1 and each elimination onto the tag adds 1. Each
+release subtracts 1.
+
+The release port takes up to ten tags in every cycle in which ``rst_n`` is
+high. The tags are registered at the transfer edge and applied one edge
+later, together with the count changes of the group that committed at the
+transfer edge. A tag may appear in several lanes of one cycle, and its count
+then drops by the number of lanes. A release of tag 0 is ignored. A tag whose
+count reaches 0 by a release returns to the free vector at the edge at which
+the release is applied. Releases beyond a tag's count are a protocol error
+and are ignored. The count stops at 0, and the tag is freed only when its
+count was above 0 before that edge.
+
+Alias table
+-----------
+
+The alias table holds 32 entries of 8 bits. Entry 0 always reads tag 0. At
+commit each register takes the final tag of the youngest op of the group
+that writes it. An eliminated move writes its root tag and a zero idiom
+writes tag 0.
+
+Checkpoints
+-----------
+
+The checkpoint table has four entries. A group with at least one valid branch
+op takes the lowest-numbered checkpoint that is free at the start of the
+cycle when it commits, and waits in A while none is free. The entry stores:
+
+* the alias table as it stood before the group (256 bits)
+* the group's ten writes, each a 5-bit register and an 8-bit final tag, with
+  register 0 meaning no write (130 bits)
+* a mask of the group's valid branch slots (10 bits)
+
+``ren_checkpoint`` carries the number of the checkpoint taken, and is 0 when
+the group has no branch. An age matrix orders the live checkpoints. A group
+takes one checkpoint whatever the number of its branches.
+
+Recovery
+--------
+
+The recovery port takes up to two resolutions per cycle. Each names a
+checkpoint, a slot and whether the branch was mispredicted. Resolutions are
+registered at the transfer edge t and act at edge t+1. Cycle t+1 is called the
+restore cycle when a mispredict acts in it.
+
+A correct resolution clears its slot's mask bit, and a checkpoint whose mask
+becomes empty is freed.
+
+A mispredict at checkpoint c and slot s acts at edge t+1 as follows:
+
+* The alias table becomes c's stored table with c's writes of slots 0 to s
+  merged onto it in slot order.
+* Every checkpoint younger than c is freed.
+* The mask bits of c at slot s and above are cleared, and c is freed when its
+  mask is then empty. An older unresolved branch of the same group keeps c.
+
+Of two mispredicts in one transfer, the older one acts. That is the one on
+the older checkpoint, or on the lower slot when both name one checkpoint. The other is ignored. A
+correct resolution in the same transfer still clears its bit.
+
+Groups in D, the skid register, C, R and A during the restore cycle are
+discarded, and A does not commit in the restore cycle. These groups have
+changed no state. Decode transfers up to and including edge t are therefore
+discarded, and transfers from edge t+1 on are kept.
+
+Groups held in the output storage after edge t have already taken tags and
+counts. They stay valid and are delivered with ``ren_squash`` high. The bit is
+set at edge t for every entry held after that edge, including the group
+committed at edge t, and stays with the entry until it is taken. Groups
+committed later have ``ren_squash`` low. The consumer returns the tags of
+squashed groups through the release port, as it does for the rest of the
+wrong path. Counts and the free vector are never restored by a mispredict.
+Releases are accepted throughout.
+
+
+Spine bus
+=========
+
+The interconnect's bus carries 512 data bits, 16 control bits and a valid
+bit. It enters each tile on the west edge and leaves on the east edge after
+one register, so each tile adds exactly one cycle. The data and control
+registers have no reset and load only when ``bus_in_valid`` is high, through
+clock gates whose test enable is ``scan_en``. The valid register is reset by
+``bus_rst_n``, which resets nothing else, so a core reset does not drop bus
+words.
+
+In the stripe each row's bus passes a west retiming register, the four tiles
+of the row from west to east and an east retiming register. A word on
+``row<R>_bus_in_*`` in cycle t is on ``row<R>_bus_out_*`` in cycle t+6.
+
+
+Configuration
+=============
+
+Elimination and zero idioms can be turned off per tile through the stripe's
+APB registers ``ELIM_EN`` and ``ZERO_EN``. Each bit reaches its tile through a
+two-register synchronizer on ``core_clk``. The tile captures ``cfg_elim_en``
+and ``cfg_zero_en`` with each group at its transfer edge, so every group sees
+one value from D to A.
+
+
+Resets
+======
+
+Each clock domain has its own reset, and a reset of one domain leaves the
+others running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - Pin
+     - Synchronizer
+     - Resets
+   * - ``core_rst_n``
+     - two registers on ``core_clk``, both edges
+     - the tiles' rename state (``rst_n``) and the configuration synchronizers
+   * - ``bus_rst_n``
+     - two registers on ``core_clk``, both edges
+     - the tiles' bus stages and the row-end registers
+   * - ``apb_rst_n``
+     - asserted at once, released after two ``apb_clk`` edges
+     - the APB slave and the configuration registers
+   * - ``trst_n``
+     - none, asynchronous
+     - the TAP
+
+The tiles take ``rst_n`` and ``bus_rst_n`` as synchronous resets because
+ASAP7's scan flip-flops have no asynchronous reset. Both edges are therefore
+synchronized at the stripe.
+
+A core reset alone returns every tile to its reset state and drops every
+group in flight, while the bus and the APB configuration go on. In the reset
+state register i maps to tag i (i = 0 to 31), tags 1 to 31 have count 1, tags
+32 to ``NUM_PREGS`` - 1 are free with count 0, the pre-picked buffer is empty
+and refills in one cycle, no checkpoint is in use, and the pipeline and output
+storage are empty. The configuration synchronizers reset to 1. No port of the
+tile accepts a transfer while ``rst_n`` is low.
+
+A bus reset alone clears the valid bits of the tile bus stages and the
+row-end registers while renaming goes on. Words in flight are lost.
+
+An APB reset alone returns the configuration registers to their defaults,
+which then reach the tiles through the synchronizers. ``apb_pready`` is low
+while it lasts.
+
+A TAP reset returns the TAP to Test-Logic-Reset with IDCODE in its instruction
+register. It touches nothing else, and the scan clock generator has no reset.
+
+The core's retire and branch units share ``core_rst_n``. The cycle-exact
+behaviour of every port in and after each reset is given in the interface
+document, section Resets.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 16 28
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+     - Drives
+   * - ``core_clk``
+     - pin ``core_clk``
+     - 1.176 ns
+     - func
+     - tiles, row-end registers, core-side synchronizers
+   * - ``apb_clk``
+     - pin ``apb_clk``
+     - 10 ns
+     - func
+     - APB slave and configuration registers
+   * - ``tck``
+     - pin ``tck``
+     - 2.5 ns
+     - all
+     - TAP, ``test_mode`` synchronizer, phase divider
+   * - ``scan_phase0`` to ``scan_phase3``
+     - divided by four from ``tck``
+     - 10 ns
+     - shift, capture
+     - every scanned register, by column
+
+``apb_clk`` is asynchronous to ``core_clk``. At the tile boundary the clock
+port is ``clk``, named ``core_clk`` in func and ``scan_clk`` in shift and
+capture. The uncertainty is 35 ps for setup and 8 ps for hold in every mode
+and at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Tile clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``
+   * - shift
+     - 1
+     - 1
+     - phase of the tile's column
+   * - capture
+     - 1
+     - 0
+     - phase of the tile's column
+
+The tile does not read ``test_mode``. It is kept as a port so that the tile
+matches the stripe's test wiring, and it is listed as an unread input.
+
+
+Scan
+====
+
+Scan phases
+-----------
+
+The scan shift clock is 100 MHz. ``test_mode`` is synchronized to ``tck`` by
+two registers. A two-register Johnson counter (a, b) behind the clock-divider
+wrapper steps on every rising edge of ``tck`` (a takes not b, b takes a), and
+is held at 00 while the synchronized ``test_mode`` is low. Its outputs give
+the four phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Output
+     - Rises after phase 0
+     - Drives in test mode
+   * - ``scan_phase0``
+     - a
+     - 0
+     - column 3 (tiles 3 and 7), east row-end registers
+   * - ``scan_phase1``
+     - b
+     - 2.5 ns
+     - column 2 (tiles 2 and 6)
+   * - ``scan_phase2``
+     - not a
+     - 5.0 ns
+     - column 1 (tiles 1 and 5)
+   * - ``scan_phase3``
+     - not b
+     - 7.5 ns
+     - column 0 (tiles 0 and 4), west row-end registers, channel logic
+
+Column c (c = 0 at the west) gets ``test_mode ? scan_phase(3-c) : core_clk``
+through a clock-mux wrapper, and the channel logic and row-end registers have
+muxes of their own. The east column is clocked first in each period and each
+column to the west a quarter period later.
+
+When ``test_mode`` is sampled high at rising edge n of ``tck``, it passes the
+second synchronizer register at edge n+1, the counter first leaves 00 at edge
+n+2, and ``scan_phase0`` first rises at edge n+2. Phases 1, 2 and 3 first rise
+at edges n+3, n+4 and n+5. Phases 2 and 3 rest high while the counter is held,
+so column 0, column 1, the west row-end registers and the channel logic see
+one rising edge when
+``test_mode`` rises with ``core_clk`` low. The state this edge leaves is
+overwritten by the first scan load. The counter and its synchronizer have no
+reset. At least three ``tck`` edges with ``test_mode`` low bring the counter
+to 00 from any power-up state.
+
+Paths between phases
+--------------------
+
+Every path between registers on different phases runs from a later phase to
+an earlier one. This holds for the scan chains, the spine bus from west to
+east, and the configuration and reset paths from the channel logic. For a
+sender on phase p and a receiver on phase q < p, the receiver's edge comes
+2.5 x (p - q) ns before the sender's next launch, and the receiver's
+following edge 10 - 2.5 x (p - q) ns after the launch. Hold margin is
+therefore at least 2.5 ns (at p - q = 1) and setup time at least 2.5 ns (at
+p - q = 3). A path from an earlier phase to a later one would race through in
+the same period, and the design has none.
+
+Chains and lockup latches
+-------------------------
+
+Each tile has twelve chains balanced within 2%, stitched by placement after
+global placement. Chain j of a tile runs from ``scan_in[j]`` through its
+registers to lockup latch j and then to ``scan_out[j]``. The latch is
+transparent while the tile clock is low, so the chain's output changes half a
+period after the tile's rising edge. This covers the hop between the two
+tiles of one column and any hop between neighbouring phases. Until stitching
+the RTL wires ``scan_in[j]`` straight into latch j. Clock gates take
+``scan_en`` as their test enable.
+
+Stripe chain j runs from ``scan_in[j]`` through the stripe's west row-end and
+channel registers (phase 3), a lockup latch on phase 3, chain j of the tiles
+in the order 0, 4, 1, 5, 2, 6, 3, 7, and the east row-end registers (phase 0),
+to ``scan_out[j]``. ``scan_in`` is timed against ``scan_phase3`` and
+``scan_out`` against ``scan_phase0``. Until stitching the RTL chains the tiles
+directly from ``scan_in[j]`` to ``scan_out[j]`` in the same order. The TAP,
+the ``test_mode`` synchronizer, the phase divider and the APB reset
+synchronizer are not scanned.
+
+The stripe chain is about 3,700 registers long (8 tiles of about 440 each,
+and about 190 of the stripe's own per chain), which is about 37 us per load
+at 100 MHz. These are estimates from the storage table below.
+
+Changing scan_en
+----------------
+
+``scan_en`` must change at every register of all eight tiles between the
+rising edge of phase 3 and the next rising edge of phase 0. A tester that
+changed it with ``scan_in`` would give the eastern columns an extra shift
+while the western ones capture. The tester rule is therefore:
+
+* Before every change of ``scan_en``, in either direction, ``tck`` stops low
+  after the edge that raises phase 3.
+* ``scan_en`` changes at least 10 ns after that ``tck`` edge.
+* ``tck`` restarts at least 10 ns after the change, when ``scan_en`` has
+  settled at every tile.
+
+The counter rests at 00 while ``tck`` is stopped, so the next ``tck`` edge
+raises phase 0 and every column completes the same number of edges in each
+mode.
+
+
+Sizes and margins
+=================
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Structure
+     - Bits at 192 tags
+     - Notes
+   * - Alias table
+     - 32 x 8
+     - entry 0 reads tag 0
+   * - Checkpoint table
+     - 4 x 396
+     - 256 table, 130 writes, 10 mask, plus the age matrix
+   * - Free vector
+     - 192
+     - with 12 segment counts of 5 bits
+   * - Pre-picked buffer
+     - 10 x 8
+     - with a valid bit per entry
+   * - Sharing counts
+     - 192 x 2
+     -
+   * - Release and recovery registers
+     - about 110
+     - ten tags and valids, two resolutions
+   * - Pipeline registers
+     - about 2,100
+     - D, skid register, C, R, output storage
+   * - Spine bus stage
+     - 529
+     - 512 data, 16 control, valid
+
+The tile holds about 5,300 flip-flops. At about 0.36 um\ :sup:`2` for an RVT
+scan flip-flop they take about 1,900 um\ :sup:`2`, which leaves about
+2,600 um\ :sup:`2` for some 25,000 logic cells within the planned
+4,500 um\ :sup:`2`.
+
+Tile area and outline
+---------------------
+
+The tile's cells are estimated at 4,500 um\ :sup:`2` after scan and repair.
+At 52% utilization the core is 4,500 / 0.52 = 8,650 um\ :sup:`2`, about
+8,700 um\ :sup:`2`. A 2:1 outline with the long side east-west gives
+132 x 66 um. The first placement sets the final outline, and the stripe
+figures below follow it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+   * - Decoded ops
+     - north, west half
+     - 192
+   * - Recovery
+     - north, west half
+     - 17
+   * - Release
+     - north, west half
+     - 91
+   * - Renamed ops
+     - north, east half
+     - 345
+   * - Spine bus in
+     - west
+     - 529
+   * - Spine bus out
+     - east
+     - 529
+   * - Clock, resets, configuration and test
+     - south, middle
+     - 31
+
+The north edge carries 645 pins on M3 and M5, alternating, each layer on its
+own track grid: every sixth M3 track (0.216 um) and every fifth M5 track
+(0.240 um). Together that is about 8.8 pins per um, so the 645 pins need about
+73 um of the 132 um edge. With strict alternation a pair of pins takes the M5
+spacing. The edge then needs 77 um, the west group (300 pins) 36 um of its
+66 um half and the renamed ops (345 pins) 41 um of theirs. Each group is
+ordered by op slot.
+
+The bus pins sit at equal heights on the west and east edges, on M4 and M6,
+every fourth M4 track (0.192 um) and every third M6 track (0.192 um). A pair
+then takes 0.192 um, and 529 pins need about 51 um of the 66 um edge. A pin
+slot that falls under an M6 power strap moves to the next free slot. The bus
+wires cross the tile on M6, using about two thirds of the M6 tracks in that
+band.
+
+Port budgets
+------------
+
+The north budgets of the requirements apply in both directions of each
+interface, at the stripe's pins. The stripe puts a buffer at each of its
+ports, and the tile registers' clocks may arrive from 55 ps before to 45 ps
+after the stripe's own mean, which the stripe's tree must hold. At SS with
+derate the port buffer and wire take about 45 ps inward and 75 ps outward.
+The tile's own constraints therefore add 45 + 55 = 100 ps to each north input
+budget and 75 + 45 = 120 ps to each north output budget. The spine bus runs
+between tiles without a stripe buffer and keeps its 420 ps.
+
+What remains inside the tile is the period less the budget, 35 ps of
+uncertainty, and about 40 ps of setup at a receiving register or about 110 ps
+of clock-to-output at a sending one. These library figures are for an RVT
+scan flip-flop at SS, 40 ps clock slew and a few fF of load. OCV takes a
+further 5% of what remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Stripe budget
+     - Tile input
+     - Left to the first register
+     - Tile output
+     - Left from the last register
+   * - Decoded ops
+     - 530 ps
+     - 630 ps
+     - 471 ps
+     - 650 ps (``dec_ready``)
+     - 381 ps
+   * - Renamed ops
+     - 590 ps
+     - 690 ps (``ren_ready``)
+     - 411 ps
+     - 710 ps
+     - 321 ps
+   * - Release
+     - 470 ps
+     - 570 ps
+     - 531 ps
+     - 590 ps (``rel_ready``)
+     - 441 ps
+   * - Recovery
+     - 470 ps
+     - 570 ps
+     - 531 ps
+     - 590 ps (``br_ready``)
+     - 441 ps
+   * - Spine bus
+     - 420 ps
+     - 420 ps
+     - 681 ps
+     - 420 ps
+     - 611 ps
+
+Every north port meets a register with little logic between, so the extra
+budget costs no logic depth. The ready and valid outputs have one AND with
+``rst_n``. The tightest input is ``ren_ready``, which drives the load enables
+of both output entries (about 700 registers) through a tree that fits in
+411 ps. The bus output crosses the tile on M6 within its 611 ps.
+
+Allocate loop
+-------------
+
+The A-to-A loop has the whole period less the flip-flop and clock figures:
+1,176 - 110 (clock-to-output) - 40 (setup) - 35 (uncertainty) = 991 ps.
+With 5% OCV on the logic, 991 / 1.05 leaves about 945 ps, about 950 ps in
+round figures. The stall mux on the loop's state is inside this budget.
+
+Stripe outline and channels
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - Tile
+     - 132 x 66 um, 8 placed
+     - ``rename_tile``
+   * - Plain channel between tiles of a row
+     - 5 um wide, 3 per row
+     - bus wires crossing pin to pin
+   * - Spine channel between the rows
+     - 10 um high
+     - APB slave, TAP, scan clock generator, synchronizers, clock muxes,
+       clock trunk
+   * - Row-end regions
+     - 12 um wide, 4
+     - bus retiming registers
+   * - Port-buffer strips
+     - 3 um high, north and south
+     - a buffer for each tile north port
+
+The stripe is 12 + 4 x 132 + 3 x 5 + 12 = 567 um wide and
+3 + 66 + 10 + 66 + 3 = 148 um high, 83,900 um\ :sup:`2` in all. Every channel
+between tiles is within the requirements' 10 um.
+
+The stripe's own 10,000 cells are mostly the 5,160 port buffers (8 x 645) and
+the 2,116 row-end registers (4 x 529), with their clock gates and the tree.
+The port buffers fill about 12% of their strips and the row-end registers
+about a quarter of their regions. The spine channel logic comes to about 200
+registers and 1,000 cells, well under 200 um\ :sup:`2` of the channel's
+5,430 um\ :sup:`2`.
+
+Power and IR drop
+-----------------
+
+The requirements allow 3% static drop per rail at 1.25 times the peak
+functional power. Static drop scales with current, so the limit is
+3 / 1.25 = 2.4% at the measured peak. It is split as 0.6% inside the tile,
+from its M6 pins to its cells, and 1.8% in the stripe, from the bumps to the
+tile pins. Peak means ten ops per cycle with the most eliminations and
+back-to-back restores, with activity from the testbench's sustained workload.
+Scan shift, with all eight tiles shifting at 50% toggle, is held to the same
+limits in a second power configuration of each level.
+
+
+Floorplan
+=========
+
+Tile
+----
+
+The decoded-op, recovery and release pins lie over the west half of the
+north edge and the renamed-op pins over the east half. D, the skid register,
+C and the output storage sit in a band under them. The alias table is in the
+centre with the checkpoint table on both sides, and the allocation logic,
+which holds the A-to-A loop, lies between the table and the north band. The
+free vector, picker, buffer and counts fill the south band. Clock, reset,
+configuration and test pins sit in the middle of the south edge, and the
+lockup latches near them. The bus registers form a column at the west edge
+and the bus output buffers a column at the east edge, and the wires between
+them cross the tile on M6 above the rename logic.
+
+The tile routes on M1 to M6. Its grid has M1 and M2 rails, M5 vertical straps
+and M6 horizontal straps, which are its power pins.
+
+Stripe
+------
+
+Tile N is placed in row N / 4 and column N mod 4, with row 0 at the north.
+Row 0 is placed as drawn and row 1 mirrored about the x axis, so every tile's
+north edge faces its core and its south edge faces the spine. The tiles'
+north edges lie 3 um inside the die, which leaves rows for the port buffers.
+The bus crosses each plain channel straight from pin to pin. The APB, clock,
+reset and test pins (117) sit on the west edge, centred on the spine channel.
+At the bus pins' spacing, about 10 per um on M4 and M6, they take about 11 um,
+a little more than the channel, and spread into the unused edge beside the
+bus pins of each row.
+
+Each column's clock mux sits in the spine channel at the column's centre and
+drives the clock pins of both tiles of the column, which face it across the
+channel at equal distance. The clock trunk runs along the spine channel.
+
+The stripe routes signals to M7. M8 and M9 carry power only. M7 vertical
+straps land on the tiles' M6 straps, with M8 horizontal and M9 vertical
+straps above them.
