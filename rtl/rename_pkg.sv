@@ -7,7 +7,7 @@ package rename_pkg;
   localparam int SLOT_BITS = 4;
 
   // physical tags, sized after the first synthesis
-  localparam int NUM_PREGS = 192;
+  localparam int NUM_PREGS = 160;
   localparam int TAG_BITS = 8;
   localparam int COUNT_BITS = 2;
   localparam int SEGMENT_TAGS = 16;

@@ -1,0 +1,173 @@
+module rename_share_count
+  import rename_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic commit,
+  input  logic [WIDTH-1:0] op_alloc,
+  input  logic [WIDTH-1:0] op_elim,
+  input  logic [WIDTH*TAG_BITS-1:0] op_tag,
+  input  logic [WIDTH-1:0] rel_valid,
+  input  logic [WIDTH*TAG_BITS-1:0] rel_tag,
+  output logic rel_ready,
+  output logic [NUM_PREGS*COUNT_BITS-1:0] counts,
+  output logic [NUM_PREGS-1:0] freed
+);
+
+  logic commit_q;
+  logic [WIDTH-1:0] alloc_q;
+  logic [WIDTH-1:0] elim_q;
+  logic [WIDTH*TAG_BITS-1:0] op_tag_q;
+  logic ready_q;
+  logic [WIDTH-1:0] release_q;
+  logic [WIDTH*TAG_BITS-1:0] release_tag_q;
+  logic [COUNT_BITS-1:0] count_q [NUM_PREGS];
+
+  typedef logic [COUNT_BITS-1:0] lane_array [WIDTH];
+
+  function automatic lane_array lane_counts(input logic [WIDTH-1:0] valid, input logic [WIDTH*TAG_BITS-1:0] tags);
+    logic same;
+    logic earlier;
+    logic [COUNT_BITS-1:0] lanes;
+    for (int i = 0; i < WIDTH; i++) begin
+      earlier = 1'b0;
+      lanes = COUNT_BITS'(1);
+      for (int j = 0; j < WIDTH; j++) begin
+        same = valid[j] && tags[i*TAG_BITS +: TAG_BITS] == tags[j*TAG_BITS +: TAG_BITS];
+        if (same && j < i) begin
+          earlier = 1'b1;
+        end
+        if (same && j > i && lanes != '1) begin
+          lanes = lanes + 1'b1;
+        end
+      end
+      lane_counts[i] = valid[i] && !earlier ? lanes : '0;
+    end
+  endfunction
+
+  logic [WIDTH-1:0] op_valid;
+  logic [COUNT_BITS-1:0] op_lanes [WIDTH];
+  logic [COUNT_BITS-1:0] release_lanes [WIDTH];
+  logic [SEGMENT_TAGS-1:0] op_low [WIDTH];
+  logic [SEGMENT_TAGS-1:0] release_low [WIDTH];
+  logic [NUM_SEGMENTS-1:0] op_high [COUNT_BITS][WIDTH];
+  logic [NUM_SEGMENTS-1:0] release_high [COUNT_BITS][WIDTH];
+  logic [COUNT_BITS-1:0] added [NUM_PREGS];
+  logic [COUNT_BITS-1:0] released [NUM_PREGS];
+  logic [COUNT_BITS:0] held [NUM_PREGS];
+  logic [COUNT_BITS-1:0] count_next [NUM_PREGS];
+
+  assign rel_ready = ready_q & rst_n;
+
+  // group and release ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_q <= 1'b0;
+    end
+    else begin
+      commit_q <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_q <= op_alloc;
+    elim_q <= op_elim;
+    op_tag_q <= op_tag;
+    ready_q <= 1'b1;
+    release_q <= rel_valid & {WIDTH{rel_ready}};
+    release_tag_q <= rel_tag;
+  end
+
+  assign op_valid = (alloc_q | elim_q) & {WIDTH{commit_q}};
+
+  // lanes per tag
+  // Lanes that carry the same tag are merged first: the lowest such lane
+  // carries the number of lanes (at most 3) and the others carry nothing, so
+  // each counter selects one lane instead of adding ten.
+  always_comb begin
+    op_lanes = lane_counts(op_valid, op_tag_q);
+    release_lanes = lane_counts(release_q, release_tag_q);
+  end
+
+  // lane decoders, split at the segment boundary
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      for (int l = 0; l < SEGMENT_TAGS; l++) begin
+        op_low[i][l] = op_tag_q[i*TAG_BITS +: 4] == 4'(l);
+        release_low[i][l] = release_tag_q[i*TAG_BITS +: 4] == 4'(l);
+      end
+      for (int h = 0; h < NUM_SEGMENTS; h++) begin
+        for (int b = 0; b < COUNT_BITS; b++) begin
+          op_high[b][i][h] = op_lanes[i][b] && op_tag_q[i*TAG_BITS+4 +: TAG_BITS-4] == (TAG_BITS-4)'(h);
+          release_high[b][i][h] = release_lanes[i][b] && release_tag_q[i*TAG_BITS+4 +: TAG_BITS-4] == (TAG_BITS-4)'(h);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      for (int b = 0; b < COUNT_BITS; b++) begin
+        added[t][b] = 1'b0;
+        released[t][b] = 1'b0;
+        for (int i = 0; i < WIDTH; i++) begin
+          added[t][b] = added[t][b] | (op_high[b][i][t/SEGMENT_TAGS] & op_low[i][t%SEGMENT_TAGS]);
+          released[t][b] = released[t][b] | (release_high[b][i][t/SEGMENT_TAGS] & release_low[i][t%SEGMENT_TAGS]);
+        end
+      end
+    end
+  end
+
+  // count update
+  // An allocated tag has count 0 (checked below), so allocation adds 1 like an
+  // elimination. Tag 0 is never counted. A release past zero is a protocol
+  // error: the count stops at zero and only the release that reached zero
+  // frees the tag.
+  always_comb begin
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      held[t] = 3'(count_q[t]) + 3'(added[t]);
+      count_next[t] = held[t] > 3'(released[t]) ? COUNT_BITS'(held[t] - 3'(released[t])) : '0;
+      freed[t] = held[t] != '0 && 3'(released[t]) >= held[t];
+    end
+    count_next[0] = '0;
+    freed[0] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      if (!rst_n) begin
+        count_q[t] <= t > 0 && t < ARCH_REGS ? COUNT_BITS'(1) : '0;
+      end
+      else begin
+        count_q[t] <= count_next[t];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      counts[t*COUNT_BITS +: COUNT_BITS] = count_q[t];
+    end
+  end
+
+  // checks
+  logic [NUM_PREGS-1:0] allocated;
+  logic [3:0] group_lanes [NUM_PREGS];
+
+  always_comb begin
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      allocated[t] = 1'b0;
+      group_lanes[t] = '0;
+      for (int i = 0; i < WIDTH; i++) begin
+        allocated[t] = allocated[t] | (commit_q && alloc_q[i] && op_tag_q[i*TAG_BITS +: TAG_BITS] == TAG_BITS'(t));
+        group_lanes[t] = group_lanes[t] + 4'(op_valid[i] && op_tag_q[i*TAG_BITS +: TAG_BITS] == TAG_BITS'(t));
+      end
+    end
+  end
+
+  for (genvar t = 1; t < NUM_PREGS; t++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) 4'(count_q[t]) + group_lanes[t] <= 4'd3);
+    assert property (@(posedge clk) disable iff (!rst_n) allocated[t] |-> count_q[t] == '0);
+  end
+
+endmodule
