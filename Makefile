@@ -1,0 +1,187 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := tile
+.DELETE_ON_ERROR:
+.PHONY: FORCE tile synth floorplan scan-swap pdn global-place scan-stitch place \
+	tile-image tile-check tile-views ci-flow eq-tile tool-versions clean-tile
+
+# platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLAVOURS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(FLAVOURS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIBS := $(strip $(call corner_libs,SS))
+FF_LIBS := $(strip $(call corner_libs,FF))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# Small cells are kept out for routing, as the platform does. DFFHQx4 has no
+# scan twin, and scan flops and clock gates come only from the scan step and
+# the RTL's own instances.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export PLATFORM_DIR SS_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE THREADS
+
+# tile sources
+TILE := rename_tile
+TILE_BUILD := build/$(TILE)
+TILE_RTL := rtl/rename_pkg.sv rtl/rename_tile.sv
+TILE_RTL_DIRS := rtl
+TILE_RTL_ALL := $(sort $(TILE_RTL) $(wildcard $(addsuffix /*.sv,$(TILE_RTL_DIRS))))
+TILE_SDC := constraints/$(TILE)/func.sdc
+TILE_SDC_ALL := $(wildcard constraints/$(TILE)/*.sdc)
+TILE_FLOW := flow/$(TILE)
+LAYOUT_COMMON := $(TILE_FLOW)/settings.tcl $(TILE_SDC_ALL)
+
+# Each stage's database is redone only when the content of its inputs or its
+# settings changes. The stamp holds their hashes and is rewritten only then,
+# and the stage depends on its stamp alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Runs a layout script of the flow.
+define layout_step
+	@mkdir -p $(TILE_BUILD)/logs
+	$(PNR_RUN) $(TILE_FLOW)/$(1).tcl > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# Timing at SS and FF, area and checks of a stage's database, in one mode.
+define mode_report
+$(TILE_BUILD)/reports/%_$(1).summary: $(TILE_BUILD)/%.odb $(TILE_FLOW)/report.tcl $(LAYOUT_COMMON)
+	@mkdir -p $$(@D)
+	STAGE=$$* MODE=$(1) $(PNR_RUN) $(TILE_FLOW)/report.tcl > $$(@:.summary=.rpt) 2>&1 || { tail -30 $$(@:.summary=.rpt); exit 1; }
+	@cat $$@
+endef
+$(foreach mode,func shift capture,$(eval $(call mode_report,$(mode))))
+
+TILE_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_place
+TILE_REPORTS := $(foreach stage,$(TILE_STAGES),$(TILE_BUILD)/reports/$(stage)_func.summary) \
+	$(TILE_BUILD)/reports/6_place_shift.summary $(TILE_BUILD)/reports/6_place_capture.summary
+
+tile: place tile-image tile-check tile-views
+
+# synthesis
+# The sources are copied first, so that the equivalence check reads exactly
+# the RTL that was synthesized while the sources move on.
+TILE_SNAPSHOT := $(TILE_BUILD)/synth/rtl
+SYNTH_ENV = SYNTH_TOP=$(TILE) \
+	SYNTH_FILES='$(addprefix $(TILE_SNAPSHOT)/,$(notdir $(TILE_RTL)))' \
+	SYNTH_LIBRARY_DIRS=$(TILE_SNAPSHOT) \
+	SYNTH_SDC=$(TILE_SDC) \
+	SYNTH_SDC_DIRS=/opt/signoff \
+	SYNTH_LIBS='$(SS_LIBS)' \
+	SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_STAGES=$(TILE_BUILD)/synth/stages \
+	SYNTH_NETLIST=$(TILE_BUILD)/synth/synth.v
+
+$(TILE_BUILD)/stamps/synth: $(TILE_RTL_ALL) $(TILE_SDC_ALL) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_RUN) $(SYNTH_ENV))
+
+$(TILE_BUILD)/synth/synth.v: $(TILE_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	rm -rf $(TILE_SNAPSHOT) && mkdir -p $(TILE_SNAPSHOT) && cp $(TILE_RTL_ALL) $(TILE_SNAPSHOT)
+	$(SYNTH_ENV) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	cp $(@D)/synth_results.txt $(TILE_BUILD)/cells.txt
+	@cat $(TILE_BUILD)/cells.txt
+
+synth: $(TILE_BUILD)/synth/synth.v
+
+# floorplan, scan flops, power grid, placement and scan chains
+$(TILE_BUILD)/stamps/floorplan: $(TILE_BUILD)/synth/synth.v $(TILE_FLOW)/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/stamps/floorplan
+	$(call layout_step,floorplan,1_floorplan)
+floorplan: $(TILE_BUILD)/1_floorplan.odb $(TILE_BUILD)/reports/1_floorplan_func.summary
+
+$(TILE_BUILD)/stamps/scan_swap: $(TILE_BUILD)/1_floorplan.odb $(TILE_FLOW)/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/2_scan_swap.odb: $(TILE_BUILD)/stamps/scan_swap
+	$(call layout_step,scan_swap,2_scan_swap)
+scan-swap: $(TILE_BUILD)/2_scan_swap.odb $(TILE_BUILD)/reports/2_scan_swap_func.summary
+
+$(TILE_BUILD)/stamps/pdn: $(TILE_BUILD)/2_scan_swap.odb $(TILE_FLOW)/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/stamps/pdn
+	$(call layout_step,pdn,3_pdn)
+pdn: $(TILE_BUILD)/3_pdn.odb $(TILE_BUILD)/reports/3_pdn_func.summary
+
+$(TILE_BUILD)/stamps/global_place: $(TILE_BUILD)/3_pdn.odb $(TILE_FLOW)/global_place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/4_global_place.odb: $(TILE_BUILD)/stamps/global_place
+	$(call layout_step,global_place,4_global_place)
+global-place: $(TILE_BUILD)/4_global_place.odb $(TILE_BUILD)/reports/4_global_place_func.summary
+
+$(TILE_BUILD)/stamps/scan_stitch: $(TILE_BUILD)/4_global_place.odb $(TILE_FLOW)/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/stamps/scan_stitch
+	$(call layout_step,scan_stitch,5_scan_stitch)
+scan-stitch: $(TILE_BUILD)/5_scan_stitch.odb $(TILE_BUILD)/reports/5_scan_stitch_func.summary
+
+$(TILE_BUILD)/stamps/place: $(TILE_BUILD)/5_scan_stitch.odb $(TILE_FLOW)/place.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/stamps/place
+	$(call layout_step,place,6_place)
+place: $(TILE_BUILD)/6_place.odb $(TILE_REPORTS)
+
+# picture, floorplan and scan check, abstract
+$(TILE_BUILD)/rename_tile.png: $(TILE_BUILD)/6_place.odb $(TILE_FLOW)/image.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	$(OPENROAD_RUN) $(TILE_FLOW)/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
+tile-image: $(TILE_BUILD)/rename_tile.png
+
+CHECK_STAGE ?= 6_place
+tile-check: $(TILE_BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(TILE_BUILD)/reports
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) $(TILE_FLOW)/check.tcl 2>&1 | tee $(TILE_BUILD)/reports/check_$(CHECK_STAGE).txt; \
+	  exit $${PIPESTATUS[0]}
+
+TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _ff.lib)
+$(TILE_VIEWS) &: $(TILE_BUILD)/6_place.odb $(TILE_SDC_ALL) $(TILE_FLOW)/views.tcl
+	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
+	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_BUILD)/views/func.sdc
+	for corner in ss ff; do \
+	  CORNER=$$corner $(PNR_RUN) $(TILE_FLOW)/views.tcl > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+tile-views: $(TILE_VIEWS)
+
+# the CI flow, through global placement and scan stitching, held to its
+# constraints, supplies and floorplan
+ci-flow: $(TILE_BUILD)/5_scan_stitch.odb
+	@mkdir -p $(TILE_BUILD)/reports
+	STAGE=5_scan_stitch MODE=func STRICT=1 $(PNR_RUN) $(TILE_FLOW)/report.tcl > $(TILE_BUILD)/reports/ci_flow.rpt 2>&1 \
+	  || { tail -30 $(TILE_BUILD)/reports/ci_flow.rpt; exit 1; }
+	$(MAKE) tile-check CHECK_STAGE=5_scan_stitch
+
+# equivalence of the stitched netlist with the synthesized RTL, from reset,
+# with scan_en held low, run in the real folder behind the build link
+TILE_EQ := $(TILE_BUILD)/eq
+$(TILE_EQ)/passed: $(TILE_BUILD)/5_scan_stitch.odb
+	@mkdir -p $(TILE_EQ)/reference
+	rm -rf $(TILE_EQ)/stages && cp -r $(TILE_BUILD)/synth/stages $(TILE_EQ)/stages
+	$(call SYNTH_REFERENCE,$(TILE),$(SS_LIBS),$(TILE_SNAPSHOT),scan_out,$(addprefix $(TILE_SNAPSHOT)/,$(notdir $(TILE_RTL))),$(TILE_EQ)/reference/$(TILE).v) \
+	  > $(TILE_EQ)/reference.log 2>&1 || { tail -20 $(TILE_EQ)/reference.log; exit 1; }
+	$(call EQUIV_JOB,reference/$(TILE).v,reference/$(TILE).v.boxes,netlist/$(TILE).v,$(TILE),$(SS_LIBS),stages,clk,scan_en: 0,rst_n: 0$(comma) bus_rst_n: 0,$(TILE_EQ)/job.yaml)
+	cd "$$(realpath $(TILE_EQ))" && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	touch $@
+eq-tile: $(TILE_EQ)/passed
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+-include flow/rename_stripe.mk

@@ -1,0 +1,162 @@
+set design rename_tile
+set build build/rename_tile
+set_thread_count $::env(THREADS)
+
+# platform
+set platform $::env(PLATFORM_DIR)
+set tech_lef $::env(TECH_LEF)
+set cell_lefs $::env(CELL_LEFS)
+set corner_libs [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS)]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set dont_use $::env(DONT_USE)
+
+# constraints
+set sdc constraints/rename_tile/func.sdc
+set modes [dict create \
+  func constraints/rename_tile/func.sdc \
+  shift constraints/rename_tile/shift.sdc \
+  capture constraints/rename_tile/capture.sdc]
+
+# floorplan
+# Synthesis at 160 tags gave 8,164 um2 of cells with 7,345 flops. Scan flops
+# add about 0.073 um2 a flop (8,700 um2), and placement repair about 10%,
+# so the outline is sized for 9,570 um2 at 52%.
+set planned_cell_area 9570
+set utilisation 0.52
+set aspect 2.0
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+
+# pins
+# North and south pins use every sixth M3 and every fifth M5 track, west and
+# east pins every fourth M4 and every third M6 track, the layers alternating.
+# The M6 slots start one track in, halfway between the M4 slots.
+set north_layers {M3 6 M5 5}
+set side_layers {M4 4 M6 3}
+set pin_phase {M6 1}
+set side_pin_reach 0.4
+set pin_gap 0.05
+
+# power grid
+set strap_pitch 5.4
+set strap_offset 1.35
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set strap_spacing 0.096
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# placement bands, by register name, with boxes as shares of the core and
+# one side of each found from the registers' area
+set bands {
+  north {u_capture.* u_compare.* u_output.*} {{0.0 auto 1.0 1.0}}
+  allocate {u_read.* u_allocate.*} {{0.15 auto 0.85 0.84}}
+  alias {u_alias_table.*} {{0.42 0.42 0.58 auto}}
+  checkpoint {u_checkpoint.*} {{auto 0.3 0.40 0.7} {0.60 0.3 auto 0.7}}
+  south {u_free_list.* u_share_count.*} {{0.08 0.0 0.92 auto}}
+  bus {u_bus_stage.*} {{0.0 0.05 auto 0.95}}
+}
+set band_density 0.6
+set scan_growth 1.25
+set guide_reach 0.1
+
+# scan
+set scan_chains 12
+set chain_balance 0.02
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_fanout 16
+
+# placement
+set place_density 0.62
+set area_per_period 10
+
+# design loading for every stage
+proc load_libraries {} {
+  global corner_libs tech_lef cell_lefs
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+  }
+}
+
+proc load_stage {stage} {
+  global build dont_use platform
+  load_libraries
+  read_db $build/$stage.odb
+  set_dont_use $dont_use
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Registers whose names match the patterns, and their area as scan flops.
+proc band_members {patterns} {
+  global scan_growth
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        break
+      }
+    }
+  }
+  list $members [expr {$area * $scan_growth}]
+}
+
+# A band's box in database units, from shares of the core, with a side
+# given as auto moved until the box has the area at the band density.
+proc band_box {shares area} {
+  global band_density
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set units [$block getDbUnitsPerMicron]
+  set area [expr {$area / $band_density}]
+  set width [expr {double([$core dx]) / $units}]
+  set height [expr {double([$core dy]) / $units}]
+  lassign $shares left bottom right top
+  if {$left eq "auto"} { set left [expr {$right - $area / ($height * ($top - $bottom)) / $width}] }
+  if {$right eq "auto"} { set right [expr {$left + $area / ($height * ($top - $bottom)) / $width}] }
+  if {$bottom eq "auto"} { set bottom [expr {$top - $area / ($width * ($right - $left)) / $height}] }
+  if {$top eq "auto"} { set top [expr {$bottom + $area / ($width * ($right - $left)) / $height}] }
+  list [expr {[$core xMin] + round($left * [$core dx])}] [expr {[$core yMin] + round($bottom * [$core dy])}] \
+    [expr {[$core xMin] + round($right * [$core dx])}] [expr {[$core yMin] + round($top * [$core dy])}]
+}
+
+# Reads an SDC and fails on any object pattern that matches nothing, which
+# OpenSTA lets pass with a warning.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::unmatched {}
+  foreach query $queries {
+    rename ::$query ::constraints_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::constraints_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args && "-of_objects" ni $args} {
+        lappend ::unmatched "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::constraints_$query ::$query
+  }
+  if {$failed} { error $message }
+  if {[llength $::unmatched]} {
+    error "$file: [join $::unmatched {, }] match nothing"
+  }
+}
