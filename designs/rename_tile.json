@@ -48,8 +48,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=config +seed=7",
+      "+test=workload",
+      "+test=reset",
+      "+test=review",
+      "+test=recovery",
+      "+test=tags"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rename_tile_model.sv",
