@@ -83,7 +83,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/rename_stripe_model.sv",
-  "macros": [],
+  "macros": [
+    "rename_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rename_stripe/settings.tcl",

@@ -5,14 +5,12 @@ module rename_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!clk) begin
-      enable_latched = enable | test_enable;
-    end
-  end
-
-  assign gated_clk = clk & enable_latched;
+  // the library's integrated gate, so timing sees a gating check and the tree builder a gate
+  ICGx2_ASAP7_75t_R u_gate (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
 
 endmodule

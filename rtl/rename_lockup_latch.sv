@@ -4,14 +4,11 @@ module rename_lockup_latch (
   output logic q
 );
 
-  logic held;
-
-  always_latch begin
-    if (!clk) begin
-      held = d;
-    end
-  end
-
-  assign q = held;
+  // transparent while clk is low
+  DLLx1_ASAP7_75t_R u_latch (
+    .CLK(clk),
+    .D(d),
+    .Q(q)
+  );
 
 endmodule
