@@ -185,3 +185,23 @@ clean-tile:
 	rm -rf $(TILE_BUILD)
 
 -include flow/rename_stripe.mk
+
+# continuous integration: function and the lock at both levels, the tile's
+# flow through scan stitching with its equivalence proof and floorplan check,
+# the early constraint check of both levels, and the stripe's floorplan check
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+.PHONY: ci ci-function ci-early ci-stripe
+
+ci: ci-function ci-flow eq-tile ci-early ci-stripe
+
+ci-function:
+	$(SIGNOFF) run signoff/rename_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/rename_stripe.toml --only lock,design,bench --out $(CI_OUT)/stripe_function
+
+ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/synth/synth.v
+	$(SIGNOFF) run signoff/rename_tile.toml --early $(TILE_BUILD)/5_scan_stitch.def --out $(CI_OUT)/tile_early
+	$(SIGNOFF) run signoff/rename_stripe.toml --early $(STRIPE_BUILD)/synth/synth.v --out $(CI_OUT)/stripe_early
+
+ci-stripe: tile-views
+	$(MAKE) stripe-place stripe-check
