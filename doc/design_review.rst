@@ -24,8 +24,9 @@ way.
      - critical
      - C also compares destinations with the group in R, and A bypasses
        previous tags as it does sources.
-     - random, checked against the model, and the drain at the end of every
-       run, which must find the free count at its reset value
+     - testbench runs ``review`` (back-to-back groups writing one register,
+       checked against the model) and ``random``, each ending in a drain that
+       must find every unmapped tag allocatable
    * - The pre-picked buffer does not refill after a shortage. The buffer
        holds 10 tags and the free vector 3. A group takes all 10 and ten
        releases free 10 more, but the buffer starts the next cycle with 3.
@@ -34,8 +35,10 @@ way.
      - critical
      - The buffer's entries and the picker's candidates form one list, and
        the buffer refills to ten at every edge.
-     - exhaust (drain to zero, release ten, and the next ten-tag group leaves
-       without a lost cycle), workload near exhaustion
+     - testbench run ``tags`` (drain to zero, release ten, and the waiting
+       ten-tag group commits exactly four edges after the release), and
+       ``workload``, whose scarce phase checks that each group commits in the
+       first cycle the list holds its tags
    * - One checkpoint per branch deadlocks and halves throughput. A group with
        five branches waits for five of the four checkpoints. With two
        branches per group and one resolution per cycle the tile falls to five
@@ -44,16 +47,17 @@ way.
      - One checkpoint per group with a mask of its branches, two resolution
        lanes naming checkpoint and slot, and a restore that merges the writes
        up to the slot.
-     - checkpoints (ten branches, a mispredict at each slot, two mispredicts
-       in one cycle), workload (two branches per group at ten ops per cycle)
+     - testbench runs ``recovery`` (ten branches, a mispredict at each slot,
+       two mispredicts in one transfer) and ``workload`` (two branches per
+       group at ten ops per cycle)
    * - A destination of ``x0`` allocates. A jump with ``rd`` = ``x0`` in slot
        2 takes a tag, and ``li x5`` in slot 3 matches its ``x0`` source
        against it. ``x5`` gets the link value and the tag is never released.
      - high
      - An ``rd`` of 0 means no destination, and a source ``x0`` always reads
        tag 0.
-     - random, with stores, branches and jumps to ``x0`` mixed with ops that
-       read ``x0``, and the drain check
+     - testbench runs ``review`` and ``random``, with stores, branches and
+       jumps to ``x0`` mixed with ops that read ``x0``, and the drain check
    * - A chain of moves does not resolve to its root. ``mv x2, x1`` and
        ``mv x3, x2`` share a group, with ``x1`` on tag p at count 1. The
        second move allocates, though the requirements ask the chain to
@@ -61,9 +65,9 @@ way.
      - medium
      - Roots are found by index through older moves, moves are ranked per
        root, and each root has an allowance from its count.
-     - random, with chains of two to four moves on roots at counts 1 to 3,
-       in one group and across groups, the assertion that no count passes 3,
-       and workload
+     - testbench runs ``review`` and ``random``, with chains of two to four
+       moves on roots at counts 1 to 3, in one group and across groups, the
+       assertion that no count passes 3, and ``workload``
    * - Ports accept transfers in reset. ``core_rst_n`` falls in mid-cycle
        with ``dec_valid`` and ``dec_ready`` high, and the group is taken at
        the edge that resets D. Releases taken in reset drop the counts of
@@ -72,16 +76,18 @@ way.
      - Both edges of ``core_rst_n`` are synchronized in the stripe, and the
        ready outputs and ``ren_valid`` are low in every cycle with ``rst_n``
        low.
-     - resets (a core reset in mid-traffic with valid held high on every
-       port, and a transfer in the first cycle after it)
+     - testbench run ``reset`` of both levels (a core reset in mid-traffic
+       with valid held high on every port, and a transfer in the first cycle
+       after it)
    * - A core reset drops spine bus words. The bus carries a word every cycle
        while ``core_rst_n`` is held for 16 cycles, and the words are cleared
        although the interconnect is not in reset.
      - high
      - The bus stages and row-end registers have their own reset,
        ``bus_rst_n``.
-     - resets and bus (a core reset alone with bus words every cycle, each at
-       the row's fixed latency, and a bus reset alone with renaming going on)
+     - testbench run ``reset`` of the tile and the stripe's reset and bus
+       runs (a core reset alone with bus words every cycle, each at the row's
+       fixed latency, and a bus reset alone with renaming going on)
    * - The stripe's scan ports have no phase reference. The divider powers up
        in any of its four states, so a tester that changes ``scan_in`` every
        fourth ``tck`` edge hits phase 3's sampling edge in one start out of
@@ -138,8 +144,8 @@ way.
        read from the table gets 2 only when the count read is at most 1 and
        no move was eliminated onto the tag at either of the two commits that
        the read can miss.
-     - random, opening with this sequence and its variants over one and two
-       groups, and the assertion that no count passes 3
+     - testbench run ``review`` (this sequence and its variants over one and
+       two groups), and the assertion that no count passes 3
    * - A mispredict frees a checkpoint that an older branch of its group
        still needs. A group with branches in slots 2 and 7 takes checkpoint
        0. Slot 7 is mispredicted first, and the restore frees checkpoint 0
@@ -150,8 +156,8 @@ way.
      - A mispredict frees every younger checkpoint, but in the one it names
        only clears the mask bits at and above its slot. That checkpoint is
        freed when its mask is empty.
-     - checkpoints (this sequence, and branches of one group resolved out of
-       order)
+     - testbench run ``recovery`` (this sequence, and branches of one group
+       resolved out of order)
    * - The consumer cannot tell a held wrong-path group from the first
        right-path group. A mispredict is taken in cycle t and ``ren_ready``
        stays low until t+9. If the output held a wrong-path group it is
@@ -163,8 +169,8 @@ way.
      - ``ren_squash`` marks every group held in the output storage after the
        mispredict's transfer edge until it is taken. Decode transfers up to
        and including that edge are discarded, and later ones are kept.
-     - squash (both histories with ``ren_ready`` held low, and decode
-       transfers at the mispredict's edge and the next)
+     - testbench run ``recovery`` (both histories with ``ren_ready`` held
+       low, and decode transfers at the mispredict's edge and the next)
    * - The change of ``scan_en`` between shift and capture is never timed.
        The phases rise at 0, 2.5, 5 and 7.5 ns, so after the last shift
        ``scan_en`` must change at every tile between 7.5 and 10 ns, and
@@ -178,6 +184,26 @@ way.
        change).
      - scan shift simulation (shift, capture and shift again, with timing
        and the tester rule)
+   * - A picker in the allocate stage's cycle cannot close. The list of
+       free tags took about 1,000 ps to settle through the picker, while the
+       allocate-stage loop needs the list at the start of its cycle.
+     - high
+     - The list is a registered 20-entry list (the ten-entry buffer and a
+       ten-entry candidate register) refilled by a picker that ranks from
+       registered segment counts over a whole cycle. A released tag can be
+       allocated four edges after its release instead of two.
+     - testbench runs ``tags`` and ``workload`` (10.00 ops per cycle with the
+       list full, 8.00 with about 20 free tags), and the placed tile's timing
+   * - The planned 30,000-cell tile cannot hold the function. The first
+       synthesis gave about 63,600 cells at 192 tags, with the 30 read ports
+       of the alias table, the checkpoint table and its merge, the picker and
+       the per-tag count update each taking 4,000 to 11,000 cells.
+     - medium
+     - ``NUM_PREGS`` is set to 160, the lowest size the requirements accept,
+       which gives about 62,000 cells. The outline follows the synthesized
+       area (196 x 98 um die), and the stripe grows with it.
+     - the first synthesis record in the run records, the size check of the
+       sign-off run (at most 1.5 times the locked 60,000)
 
 Two figures of the plan were also corrected. The pipeline registers come to
 about 2,100 bits rather than 1,300. The allocate-stage loop has about 950 ps

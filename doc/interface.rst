@@ -602,7 +602,9 @@ Requests that meet
      - Outcome
    * - One tag in several release lanes of one cycle
      - Its count drops by the number of lanes at the edge after the transfer.
-       If it reaches 0 the tag is free at that edge. Releases beyond the
+       If it reaches 0 the tag returns to the free list, and a group that
+       commits four edges after the transfer can allocate it at the
+       earliest (see the plan, section Allocation). Releases beyond the
        count are a protocol error and are ignored, so the count stops at 0,
        and a tag whose count was already 0 is not freed again.
    * - A release and an elimination on one tag, the release taken at the

@@ -219,19 +219,38 @@ smaller than it could be, never larger.
 Allocation
 ----------
 
-The free vector has one bit per tag, with a registered free count for each
-segment of 16 tags (12 segments at 192 tags). Every cycle the picker finds
-the first min(10, free) free tags in ascending order, from the free vector and
-segment counts as registered, so it never waits for the A stage.
+The free list is a free vector with one bit per tag and a registered list of
+up to 20 pre-picked tags. Entries 0 to 9 of the list are the pre-picked buffer
+and entries 10 to 19 the candidate register. The list and its count come
+straight from registers, so the allocate stage can use them from the start of
+its cycle.
 
-The merged list is the pre-picked buffer's valid entries, in order, followed
-by the picker's candidates. The k-th allocating op of a group (k = 0, 1, ... in
-slot order) takes list entry k. At every edge the buffer becomes list entries
-n to n+9, where n is the number of ops that allocate in a committing group and
-is 0 otherwise. The candidates that land at list positions below n+10 leave
-the free vector at that edge. The buffer therefore refills every cycle, also
-in a cycle in which no group commits. While ten tags are free the buffer is
-full at the start of every cycle, which sustains ten allocations per cycle.
+The k-th allocating op of a group (k = 0, 1, ... in slot order) takes list
+entry k. At every edge the list entries n and up move to the front, where n is
+the number of ops that allocate in a committing group and is 0 otherwise, and
+the list is refilled up to 20 entries with the lowest free tags, in ascending
+order, that are not already in it. The picker that finds them has the whole
+cycle. It ranks the free tags from an exact registered count of free tags for
+each segment of 16 tags, so it never waits for the allocate stage. Only the
+last mux level into the list registers depends on n. The candidates taken at
+an edge leave the free vector one edge later, and the picker masks them out
+in the meantime. After a reset the list is empty for one cycle and holds tags
+32 to 51 from the second cycle.
+
+A tag whose count reaches 0 by a release applied at edge r+1 (the release
+transferred at edge r) is registered by the free list at that edge and joins
+the picker's view at edge r+2. It enters the list at edge r+3 if it is among
+the lowest free tags not yet in the list, and it can be allocated by a group
+that commits at edge r+4 at the earliest. In the cycle in which a same-cycle
+picker would have taken it, the next higher free tag can be picked in its
+place.
+
+A group waits in A while the registered list count is below the number of its
+ops that can allocate (ops with a destination that are not active zero idioms,
+moves included). While 20 tags are free outside the release pipeline the list
+is full at the start of every cycle, which sustains ten allocations per cycle.
+With fewer free tags a group commits in the first cycle in which the list
+holds its allocations, so the only loss is the four-edge release latency.
 
 Allocation sets the tag's count to 1, applied one edge after the commit. The
 tag has already left the free vector when it entered the list.
@@ -374,8 +393,8 @@ synchronized at the stripe.
 A core reset alone returns every tile to its reset state and drops every
 group in flight, while the bus and the APB configuration go on. In the reset
 state register i maps to tag i (i = 0 to 31), tags 1 to 31 have count 1, tags
-32 to ``NUM_PREGS`` - 1 are free with count 0, the pre-picked buffer is empty
-and refills in one cycle, no checkpoint is in use, and the pipeline and output
+32 to ``NUM_PREGS`` - 1 are free with count 0, the list of pre-picked tags is
+empty and refills in one cycle, no checkpoint is in use, and the pipeline and output
 storage are empty. The configuration synchronizers reset to 1. No port of the
 tile accepts a transfer while ``rst_n`` is low.
 
@@ -611,11 +630,20 @@ scan flip-flop they take about 1,900 um\ :sup:`2`, which leaves about
 Tile area and outline
 ---------------------
 
-The tile's cells are estimated at 4,500 um\ :sup:`2` after scan and repair.
-At 52% utilization the core is 4,500 / 0.52 = 8,650 um\ :sup:`2`, about
-8,700 um\ :sup:`2`. A 2:1 outline with the long side east-west gives
-132 x 66 um. The first placement sets the final outline, and the stripe
-figures below follow it.
+The plan estimated the tile's cells at 4,500 um\ :sup:`2` after scan and
+repair, which at 52% utilization gives a core of about 8,700 um\ :sup:`2`,
+132 x 66 um at 2:1. The first synthesis showed that the function needs about
+twice that. At 192 tags it gave 71,861 cells and 8,955 um\ :sup:`2`, so
+``NUM_PREGS`` is set to 160, the lowest size allowed, which gives 62,018 cells,
+7,345 registers and 8,164 um\ :sup:`2` at the slow corner.
+
+The outline is sized from that synthesis. The scan swap adds about
+0.073 um\ :sup:`2` for each of the 7,345 flops, and placement repair about 10%,
+so the cells need about 9,570 um\ :sup:`2`. At 52% the core is
+18,400 um\ :sup:`2`, which at 2:1 gives a core of 191.7 x 95.9 um and a die of
+196.0 x 98.0 um. The placed tile uses 52.4% of its core. The stripe figures
+below are the plan's and grow with the tile (the placed stripe is
+823.1 x 212.0 um).
 
 Pins
 ----
