@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is in ps at the slow
+corner (SS) for setup and the fast corner (FF) for hold, in func mode, as the
+flow's own reports give it. Before the clock tree, timing uses estimated wires
+and ideal clocks. Overflow is from global routing, and DRC counts the router's
+markers. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-192
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,955
+     - `first_synthesis`_
+   * - place-192
+     - tile
+     - placement
+     - -88.4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `tile_first_placement`_
+   * - place-160
+     - tile
+     - placement
+     - 20.6
+     - 0
+     - 5.9
+     - 0
+     - -
+     - 9,626
+     - `tile_first_placement`_
+   * - stripe-place
+     - stripe
+     - placement
+     - 31.2
+     - 0
+     - -4.3
+     - -
+     - -
+     - -
+     - `stripe_placement`_
+
+.. _first_synthesis: first_synthesis.rst
+.. _tile_first_placement: tile_first_placement.rst
+.. _stripe_placement: stripe_placement.rst
+
+Runs of the RTL and testbench are recorded in `free_list_timing`_,
+`tile_bench_first_rtl`_ and `tile_mutants`_.
+
+.. _free_list_timing: free_list_timing.rst
+.. _tile_bench_first_rtl: tile_bench_first_rtl.rst
+.. _tile_mutants: tile_mutants.rst
