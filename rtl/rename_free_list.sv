@@ -304,12 +304,12 @@ module rename_free_list
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
-  assert property (@(posedge clk) disable iff (!rst_n) (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(freed) <= WIDTH);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(freed) <= WIDTH);
 
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));
   end
 
 endmodule

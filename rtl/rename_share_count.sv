@@ -166,8 +166,8 @@ module rename_share_count
   end
 
   for (genvar t = 1; t < NUM_PREGS; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) 4'(count_q[t]) + group_lanes[t] <= 4'd3);
-    assert property (@(posedge clk) disable iff (!rst_n) allocated[t] |-> count_q[t] == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 4'(count_q[t]) + group_lanes[t] <= 4'd3);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocated[t] |-> count_q[t] == '0);
   end
 
 endmodule

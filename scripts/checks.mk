@@ -1,0 +1,142 @@
+include tools/checks.mk
+
+.PHONY: checks-tile scan-sim-tile x-sim-tile slvt-tile hold-buffers-tile chains-tile \
+	slvt-stripe x-sim-stripe flat-timing
+
+CHECK_THREADS := 4
+CHECKS := build/checks
+CHECK_CELL_MODELS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+
+# inputs, placed today and routed later
+TILE_CHECK_NETLIST ?= $(TILE_BUILD)/6_place.v
+TILE_CHECK_LAYOUT ?= $(TILE_BUILD)/6_place.def
+STRIPE_CHECK_NETLIST ?= $(STRIPE_BUILD)/synth/synth.v
+STRIPE_CHECK_LAYOUT ?= $(STRIPE_BUILD)/3_place.def
+SCAN_SIM_NETLIST ?= $(TILE_CHECK_NETLIST)
+SCAN_EXPECT ?=
+X_INPUT ?=
+
+# Hold buffers are the buffers that the layout after hold repair has and
+# the one before it lacks. Until the clock tree is built both are the
+# placement.
+HOLD_BEFORE ?= $(TILE_BUILD)/6_place.def
+HOLD_AFTER ?= $(TILE_CHECK_LAYOUT)
+
+FLAT_CORNERS := ss ff
+FLAT_MODES := func shift capture
+TILE_FINAL_NETLIST ?= $(TILE_BUILD)/final.v
+STRIPE_FINAL_NETLIST ?= $(STRIPE_BUILD)/final.v
+tile_final_spef = $(TILE_BUILD)/final_$(1).spef
+stripe_final_spef = $(STRIPE_BUILD)/final_$(1).spef
+
+# Fails, naming each file that is not there.
+define require
+	@missing=0; for file in $(1); do \
+	  test -r $$file || { echo "FAIL  missing input: $$file"; missing=1; }; \
+	done; test $$missing = 0
+endef
+
+# The kit models the RVT cells alone. LVT and SLVT cells have the same
+# function, so the simulated copy of a netlist names the RVT twin.
+define sim_copy
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# Passes only on the simulator's exit status and the testbench's own verdict.
+define sim_verdict
+	@grep -v 'warning' $(1) | tail -25
+	@grep -q '^$(2) PASS' $(1) || { echo "FAIL  no $(2) PASS in $(1)"; exit 1; }
+endef
+
+checks-tile: chains-tile scan-sim-tile x-sim-tile slvt-tile hold-buffers-tile
+
+# scan chains, traced
+chains-tile:
+	$(call require,$(TILE_CHECK_NETLIST))
+	@mkdir -p $(CHECKS)/tile
+	python3 scripts/scan_chains.py $(TILE_CHECK_NETLIST) | tee $(CHECKS)/tile/chains.txt; exit $${PIPESTATUS[0]}
+
+# scan shift
+# The netlist is copied once, so that the chains are traced in exactly the
+# netlist that is simulated while the layout moves on.
+SCAN_RUN := $(CHECKS)/tile/scan
+scan-sim-tile:
+	$(call require,$(sort $(TILE_CHECK_NETLIST) $(SCAN_SIM_NETLIST)) $(CHECK_CELL_MODELS))
+	@rm -rf $(SCAN_RUN) && mkdir -p $(SCAN_RUN)
+	cp $(TILE_CHECK_NETLIST) $(SCAN_RUN)/traced.v
+	python3 scripts/scan_chains.py $(SCAN_RUN)/traced.v --plusargs $(SCAN_RUN)/expected.args \
+	  --order $(SCAN_RUN)/order.txt > $(SCAN_RUN)/chains.txt; status=$$?; cat $(SCAN_RUN)/chains.txt; exit $$status
+	$(call sim_copy,$(if $(filter $(TILE_CHECK_NETLIST),$(SCAN_SIM_NETLIST)),$(SCAN_RUN)/traced.v,$(SCAN_SIM_NETLIST)),$(SCAN_RUN)/rename_tile.v)
+	{ printf '%s\n' $(SCAN_EXPECT); cat $(SCAN_RUN)/expected.args; printf '%s\n' rtl/rename_pkg.sv $(CHECK_CELL_MODELS) \
+	  $(SCAN_RUN)/rename_tile.v -I tb/scan tb/scan/rename_tile_scan_tb.sv; } > $(SCAN_RUN)/files.f
+	$(call CHECK_SIM,$(SCAN_RUN)/files.f,rename_tile_scan_tb,$(SCAN_RUN)/sim.log) || { tail -25 $(SCAN_RUN)/sim.log; exit 1; }
+	$(call sim_verdict,$(SCAN_RUN)/sim.log,SCAN)
+
+# four states after reset
+X_TILE_RUN := $(CHECKS)/tile/reset
+x-sim-tile:
+	$(call require,$(TILE_CHECK_NETLIST) $(CHECK_CELL_MODELS))
+	@rm -rf $(X_TILE_RUN) && mkdir -p $(X_TILE_RUN)
+	$(call sim_copy,$(TILE_CHECK_NETLIST),$(X_TILE_RUN)/rename_tile.v)
+	printf '%s\n' $(if $(X_INPUT),+x_input=$(X_INPUT)) rtl/rename_pkg.sv $(CHECK_CELL_MODELS) \
+	  $(X_TILE_RUN)/rename_tile.v -I tb/scan tb/scan/rename_tile_reset_tb.sv > $(X_TILE_RUN)/files.f
+	$(call CHECK_SIM,$(X_TILE_RUN)/files.f,rename_tile_reset_tb,$(X_TILE_RUN)/sim.log) || { tail -25 $(X_TILE_RUN)/sim.log; exit 1; }
+	$(call sim_verdict,$(X_TILE_RUN)/sim.log,RESET)
+
+# The stripe runs as its synthesized netlist around eight copies of the tile
+# netlist. STRIPE_X_SOURCE=rtl takes the stripe's RTL instead, tiles included.
+STRIPE_X_SOURCE ?= netlist
+X_STRIPE_RUN := $(CHECKS)/stripe/reset
+STRIPE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rename_stripe.json'))['files']))")
+x-sim-stripe:
+ifeq ($(STRIPE_X_SOURCE),rtl)
+	$(call require,$(STRIPE_RTL_FILES))
+	@rm -rf $(X_STRIPE_RUN) && mkdir -p $(X_STRIPE_RUN)
+	printf '%s\n' $(if $(X_INPUT),+x_input=$(X_INPUT)) $(STRIPE_RTL_FILES) $(CHECK_CELL_MODELS) \
+	  tb/scan/rename_stripe_reset_tb.sv > $(X_STRIPE_RUN)/files.f
+else
+	$(call require,$(STRIPE_CHECK_NETLIST) $(TILE_CHECK_NETLIST) $(CHECK_CELL_MODELS))
+	@rm -rf $(X_STRIPE_RUN) && mkdir -p $(X_STRIPE_RUN)
+	$(call sim_copy,$(TILE_CHECK_NETLIST),$(X_STRIPE_RUN)/rename_tile.v)
+	$(call sim_copy,$(STRIPE_CHECK_NETLIST),$(X_STRIPE_RUN)/rename_stripe.v)
+	printf '%s\n' $(if $(X_INPUT),+x_input=$(X_INPUT)) rtl/rename_pkg.sv $(CHECK_CELL_MODELS) \
+	  $(X_STRIPE_RUN)/rename_tile.v $(X_STRIPE_RUN)/rename_stripe.v tb/scan/rename_stripe_reset_tb.sv > $(X_STRIPE_RUN)/files.f
+endif
+	$(call CHECK_SIM,$(X_STRIPE_RUN)/files.f,rename_stripe_reset_tb,$(X_STRIPE_RUN)/sim.log) || { tail -25 $(X_STRIPE_RUN)/sim.log; exit 1; }
+	$(call sim_verdict,$(X_STRIPE_RUN)/sim.log,RESET)
+
+# threshold flavours
+slvt-tile:
+	$(call require,$(TILE_CHECK_LAYOUT) $(CELL_LEFS))
+	python3 scripts/vt_share.py rename_tile $(TILE_CHECK_LAYOUT) --lef $(CELL_LEFS)
+
+slvt-stripe:
+	$(call require,$(STRIPE_CHECK_LAYOUT) $(CELL_LEFS))
+	python3 scripts/vt_share.py rename_stripe $(STRIPE_CHECK_LAYOUT) --macro rename_tile --lef $(CELL_LEFS)
+
+# hold buffers
+hold-buffers-tile:
+	$(call require,$(HOLD_BEFORE) $(HOLD_AFTER) $(CELL_LEFS))
+	python3 scripts/hold_buffers.py $(HOLD_BEFORE) $(HOLD_AFTER) --lef $(CELL_LEFS)
+
+# flat timing of the routed stripe, one session a mode and corner
+FLAT_RUN := $(CHECKS)/stripe/flat
+FLAT_INPUTS := $(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) \
+	$(foreach corner,$(FLAT_CORNERS),$(call stripe_final_spef,$(corner)) $(call tile_final_spef,$(corner)))
+flat-timing:
+	$(call require,$(FLAT_INPUTS))
+	@rm -rf $(FLAT_RUN) && mkdir -p $(FLAT_RUN)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  libs="$(SS_LIBS)"; test $$corner = ff && libs="$(FF_LIBS)"; \
+	  log=$(FLAT_RUN)/$${mode}_$$corner.log; \
+	  echo "flat timing: $$mode, $$corner, log $$log"; \
+	  MODE=$$mode CORNER=$$corner LIBS="$$libs" CHECK_THREADS=$(CHECK_THREADS) \
+	    TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_BUILD)/final_$$corner.spef \
+	    STRIPE_NETLIST=$(STRIPE_FINAL_NETLIST) STRIPE_SPEF=$(STRIPE_BUILD)/final_$$corner.spef \
+	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -q '^result ' $$log || { tail -5 $$log; status=1; }; \
+	done; done; \
+	echo "mode     corner  setup WNS  setup TNS  hold WNS  hold TNS (ps)"; \
+	grep -h '^result ' $(FLAT_RUN)/*.log | awk '{ printf "%-8s %-7s %9s  %9s  %8s  %8s\n", $$2, $$3, $$5, $$6, $$8, $$9 }'; \
+	grep -h '^FAIL' $(FLAT_RUN)/*.log; \
+	test $$status = 0
