@@ -52,3 +52,11 @@ EQUIV_RUN = $(EQUIV) --config
 
 # tool versions, for the README
 TOOL_VERSIONS = for tool in "$(SYNTH) --version" "$(PNR) -version" "$(EQUIV) --version" "$(SIM) --version"; do $$tool 2>&1 | head -1; done
+
+# clock tree options beyond OpenROAD's; the skew bound keeps the tree builder
+# from spending skew on data paths
+CTS_ARGS ?= -max_skew 20
+export CTS_ARGS
+
+# pictures that need the layout viewer, with it drawn off screen
+OPENROAD_VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui
