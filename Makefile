@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := tile
 .DELETE_ON_ERROR:
-.PHONY: FORCE tile synth floorplan scan-swap pdn global-place scan-stitch place \
+.PHONY: FORCE tile synth floorplan scan-swap pdn global-place scan-stitch place cts route gds \
 	tile-image tile-check tile-views ci-flow eq-tile tool-versions clean-tile
 
 # platform
@@ -68,7 +68,7 @@ TILE_STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_plac
 TILE_REPORTS := $(foreach stage,$(TILE_STAGES),$(TILE_BUILD)/reports/$(stage)_func.summary) \
 	$(TILE_BUILD)/reports/6_place_shift.summary $(TILE_BUILD)/reports/6_place_capture.summary
 
-tile: place tile-image tile-check tile-views
+tile: place cts route gds tile-image tile-check tile-views
 
 # synthesis
 # The sources are copied first, so that the equivalence check reads exactly
@@ -135,23 +135,51 @@ $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/stamps/place
 	$(call layout_step,place,6_place)
 place: $(TILE_BUILD)/6_place.odb $(TILE_REPORTS)
 
-# picture, floorplan and scan check, abstract
-$(TILE_BUILD)/rename_tile.png: $(TILE_BUILD)/6_place.odb $(TILE_FLOW)/image.tcl
+# clock tree, routing and stream-out
+$(TILE_BUILD)/stamps/cts: $(TILE_BUILD)/6_place.odb $(TILE_FLOW)/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN) $(CTS_ARGS))
+$(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/stamps/cts
+	$(call layout_step,cts,7_cts)
+cts: $(TILE_BUILD)/7_cts.odb $(foreach mode,func shift capture,$(TILE_BUILD)/reports/7_cts_$(mode).summary)
+
+$(TILE_BUILD)/stamps/route: $(TILE_BUILD)/7_cts.odb $(TILE_FLOW)/route.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/8_route.odb: $(TILE_BUILD)/stamps/route
+	$(call layout_step,route,8_route)
+
+# The final database, DEF and netlist are written before any extraction.
+TILE_FINAL := $(addprefix $(TILE_BUILD)/final,.odb .def .v)
+$(TILE_FINAL) &: $(TILE_BUILD)/8_route.odb $(TILE_FLOW)/finish.tcl $(LAYOUT_COMMON)
+	$(call layout_step,finish,9_finish)
+route: $(TILE_FINAL) $(foreach mode,func shift capture,$(TILE_BUILD)/reports/final_$(mode).summary)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def $(TILE_FLOW)/gds.py
 	@mkdir -p $(TILE_BUILD)/logs
-	$(OPENROAD_RUN) $(TILE_FLOW)/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
+	$(KLAYOUT_RUN) $(TILE_FLOW)/gds.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+gds: $(TILE_BUILD)/final.gds
+
+KLAYOUT ?= klayout
+KLAYOUT_RUN = $(KLAYOUT) -zz -r
+
+# picture, floorplan and scan check, abstract
+$(TILE_BUILD)/rename_tile.png: $(TILE_BUILD)/final.def $(TILE_FLOW)/image.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	$(OPENROAD_VIEWER_RUN) $(TILE_FLOW)/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
 tile-image: $(TILE_BUILD)/rename_tile.png
 
-CHECK_STAGE ?= 6_place
+CHECK_STAGE ?= final
 tile-check: $(TILE_BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(TILE_BUILD)/reports
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) $(TILE_FLOW)/check.tcl 2>&1 | tee $(TILE_BUILD)/reports/check_$(CHECK_STAGE).txt; \
 	  exit $${PIPESTATUS[0]}
 
-TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _ff.lib)
-$(TILE_VIEWS) &: $(TILE_BUILD)/6_place.odb $(TILE_SDC_ALL) $(TILE_FLOW)/views.tcl
+TT_LIBS := $(strip $(call corner_libs,TT))
+export TT_LIBS
+TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/$(TILE),.lef _ss.lib _tt.lib _ff.lib)
+$(TILE_VIEWS) &: $(TILE_BUILD)/final.odb $(TILE_SDC_ALL) $(TILE_FLOW)/views.tcl
 	@mkdir -p $(TILE_BUILD)/views $(TILE_BUILD)/logs
 	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_BUILD)/views/func.sdc
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  CORNER=$$corner $(PNR_RUN) $(TILE_FLOW)/views.tcl > $(TILE_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -196,7 +224,7 @@ CI_OUT := build/ci
 ci: ci-function ci-flow eq-tile ci-early ci-stripe
 
 ci-function:
-	$(SIGNOFF) run signoff/rename_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	$(SIGNOFF) run signoff/rename_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 	$(SIGNOFF) run signoff/rename_stripe.toml --only lock,design,bench --out $(CI_OUT)/stripe_function
 
 ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/synth/synth.v
@@ -205,3 +233,4 @@ ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/synth/synth.v
 
 ci-stripe: tile-views
 	$(MAKE) stripe-place stripe-check
+-include scripts/checks.mk

@@ -3,8 +3,24 @@ design = "designs/rename_tile.json"
 
 [files]
 synth = "build/rename_tile/synth/synth.v"
-def = "build/rename_tile/6_place.def"
+def = "build/rename_tile/final.def"
 gds = "build/rename_tile/final.gds"
+
+[[allow]]
+what = "latch"
+names = ["g_lockup*"]
+reason = "each scan chain leaves the tile through a lockup latch, open while clk is low, so that the next tile in the stripe, clocked up to a quarter of the scan period later, still holds its first flop"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the tile's clock at the stripe; the tile has the port for its scan modes and reads it nowhere"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and their chains are put in after placement, and the RTL wires each scan_in straight into its lockup latch"
 
 [[mode]]
 name = "func"

@@ -51,6 +51,8 @@ set strap_spacing 0.096
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_layer M6
+set rc_rules $platform/rcx_patterns.rules
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # placement bands, by register name, with boxes as shares of the core and
 # one side of each found from the registers' area
@@ -76,6 +78,18 @@ set scan_leaf_fanout 16
 # placement
 set place_density 0.62
 set area_per_period 10
+
+# clock tree
+# SLVT buffers take the insertion from about 245 to 205 ps. The port budgets
+# count from one register's clock, late for inputs and early for outputs, so
+# the 5% derates on the tree come off the rst_n to ren_valid path twice.
+# Hold is repaired to 10 ps at both corners, so that the stripe's flat timing,
+# which reads hold inside a block 4 to 6 ps worse, still finds 4 ps or more.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set hold_margin 10
+set slvt_share_limit 0.25
+set hold_buffer_share_limit 0.08
 
 # design loading for every stage
 proc load_libraries {} {

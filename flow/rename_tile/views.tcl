@@ -1,13 +1,21 @@
 source flow/rename_tile/settings.tcl
 set corner $::env(CORNER)
 
-# one corner a session, or the fast view takes the slow clock to output
-foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-read_db $build/6_place.odb
+# One corner a session, or the fast view takes the slow clock to output.
+foreach lib $::env([string toupper $corner]_LIBS) { read_liberty $lib }
+read_db $build/final.odb
+
+# The constraints carry no driving cell, which the model would count into
+# every arc from the clock port.
+set ::clock_tree_built 1
 read_sdc $build/views/func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set spef $build/views/${design}_$corner.spef
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
 if {$corner eq "ss"} { write_abstract_lef -bloat_occupied_layers $build/views/$design.lef }
