@@ -58,7 +58,8 @@
       "+test=reset",
       "+test=review",
       "+test=recovery",
-      "+test=tags"
+      "+test=tags",
+      "+test=list"
     ],
     "timescale": "1ns/1ps"
   },

@@ -215,6 +215,7 @@ package rename_tile_model_pkg;
   class rename_model;
     tag_t mapping [ARCH_REGS];
     int count [NUM_PREGS];
+    int beyond_count [NUM_PREGS];
     int last_release_edge [NUM_PREGS];
     tag_event_t pending_releases [$];
     tag_event_t free_events [$];
@@ -252,6 +253,7 @@ package rename_tile_model_pkg;
         mapping[r] = tag_t'(r);
       for (int t = 0; t < NUM_PREGS; t++) begin
         count[t] = (t >= 1 && t < ARCH_REGS) ? 1 : 0;
+        beyond_count[t] = 0;
         last_release_edge[t] = LONG_AGO;
       end
       pending_releases.delete();
@@ -314,13 +316,20 @@ package rename_tile_model_pkg;
       last_release_edge[tag] = at_edge;
     endfunction
 
+    // a release the bench drives past the count on purpose, which the tile ignores
+    function void allow_beyond_count(tag_t tag);
+      beyond_count[tag]++;
+    endfunction
+
     // releases taken at or before at_edge, in edge order
     function string apply_releases_through(int at_edge);
       string message = "";
       while (pending_releases.size() > 0 && pending_releases[0].edge_index <= at_edge) begin
         tag_event_t item = pending_releases.pop_front();
         tag_event_t freed;
-        if (count[item.tag] == 0) begin
+        if (count[item.tag] == 0 && beyond_count[item.tag] > 0) begin
+          beyond_count[item.tag]--;
+        end else if (count[item.tag] == 0) begin
           message = $sformatf("release of tag %0d at edge %0d finds its count at 0", item.tag, item.edge_index);
         end else begin
           count[item.tag]--;

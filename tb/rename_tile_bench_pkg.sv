@@ -247,6 +247,15 @@ package rename_tile_bench_pkg;
     WORKLOAD
   } stimulus_t;
 
+  typedef enum {
+    SCAN_PROBING,
+    SCAN_DIRECT,
+    SCAN_STITCHED
+  } scan_path_t;
+
+  localparam int SCAN_PROBE_CYCLES = 48;
+  localparam int SCAN_SEARCH_CYCLES = 1600;
+
   class tile_bench;
     // port values, copied to and from the tile every cycle
     logic rst_n;
@@ -286,6 +295,10 @@ package rename_tile_bench_pkg;
     logic [BUS_DATA_BITS-1:0] bus_out_data;
     logic [BUS_CTRL_BITS-1:0] bus_out_ctrl;
     logic bus_out_valid;
+    logic test_mode;
+    logic scan_en;
+    logic [SCAN_CHAINS-1:0] scan_in;
+    logic [SCAN_CHAINS-1:0] scan_out_high;
 
     event tick;
 
@@ -298,6 +311,7 @@ package rename_tile_bench_pkg;
 
     rename_model model;
     random_source random;
+    random_source scan_random;
     consumer sink;
 
     int cycle;
@@ -307,6 +321,9 @@ package rename_tile_bench_pkg;
 
     // histories, indexed by cycle
     bit ready_history [$];
+    bit decode_ready_history [$];
+    bit previous_dec_ready;
+    bit previous_transfer;
     int mispredict_edges [$];
     int last_reset_edge;
     bit previous_in_reset;
@@ -331,6 +348,7 @@ package rename_tile_bench_pkg;
     bit zero_setting;
     int workload_phase;
     int workload_count;
+    int write_register;
 
     // output side
     int ren_percent;
@@ -368,6 +386,16 @@ package rename_tile_bench_pkg;
     int bus_reset_left;
     bit hold_valid_in_reset;
     int bus_force_cycle;
+
+    // scan path
+    scan_path_t scan_path;
+    bit scan_shift;
+    int scan_checks;
+    int scan_length [SCAN_CHAINS];
+    bit [SCAN_CHAINS-1:0] scan_inverted;
+    logic [SCAN_CHAINS-1:0] scan_in_history [$];
+    logic [SCAN_CHAINS-1:0] scan_high_history [$];
+    logic [SCAN_CHAINS-1:0] scan_low_history [$];
 
     // bus
     int bus_percent;
@@ -429,6 +457,7 @@ package rename_tile_bench_pkg;
       $display("%s: %0d ops retired, %0d squashed, %0d tags released, %0d bus words, %0d core and %0d bus reset cycles",
                test_name, sink.retired_ops, sink.squashed_ops, sink.released_tags, bus_words, core_reset_cycles,
                bus_reset_cycles);
+      $display("%s: scan_out checked in %0d cycles", test_name, scan_checks);
       foreach (model.notes[i])
         $display("%s: note: %s", test_name, model.notes[i]);
       if (error_count == 0) begin
@@ -455,6 +484,16 @@ package rename_tile_bench_pkg;
       g.move[slot] = 1'b0;
       g.zero[slot] = 1'b0;
       g.branch[slot] = 1'b0;
+    endfunction
+
+    // ops that each take a new tag, on registers in turn
+    function decoded_group writing_group(int writes);
+      decoded_group g = new();
+      for (int i = 0; i < writes; i++) begin
+        alu(g, i, write_register, 0, i + 1);
+        write_register = write_register % (ARCH_REGS - 1) + 1;
+      end
+      return g;
     endfunction
 
     function void mv(decoded_group g, int slot, int rd, int rs1);
@@ -754,6 +793,17 @@ package rename_tile_bench_pkg;
         return;
       end
 
+      // a commit at edge e advances the stages, so dec_ready is high in cycle e+1
+      begin
+        bit open = 1'b0;
+        for (int e = lo; e <= hi; e++)
+          if (e + 1 >= decode_ready_history.size() ? dec_ready === 1'b1 : decode_ready_history[e + 1])
+            open = 1'b1;
+        if (!open)
+          fail($sformatf("group %0d committed between edges %0d and %0d, but dec_ready was low after each", g.serial,
+                         lo, hi));
+      end
+
       // latency when nothing stalls
       message = model.apply_releases_through(hi - 1);
       if (message != "")
@@ -840,6 +890,102 @@ package rename_tile_bench_pkg;
       end
     endfunction
 
+    // The skid register fills only with a transfer at an edge where A holds a
+    // group that cannot commit, and empties when the stages advance.
+    function void observe_decode_ready();
+      bit waiting = 1'b0;
+      if (previous_in_reset || !previous_dec_ready || dec_ready === 1'b1)
+        return;
+      if (!previous_transfer) begin
+        fail("dec_ready fell with no transfer in the cycle before");
+        return;
+      end
+      foreach (in_flight[i])
+        if (in_flight[i].transfer_edge <= cycle - 4)
+          waiting = 1'b1;
+      if (!waiting)
+        fail($sformatf("dec_ready fell after the transfer at edge %0d with no group old enough to wait in A", cycle - 1));
+    endfunction
+
+    // scan path
+    // Before stitching each scan_out is its scan_in through a latch that is
+    // open while clk is low. Stitched chains are judged only while shifting,
+    // by the delay and polarity at which scan_out repeats scan_in.
+    function void observe_scan(logic [SCAN_CHAINS-1:0] scan_out_low);
+      if (finished)
+        return;
+      if (scan_path == SCAN_PROBING) begin
+        scan_in_history.push_back(scan_in);
+        scan_high_history.push_back(scan_out_high);
+        scan_low_history.push_back(scan_out_low);
+        return;
+      end
+      if (scan_path == SCAN_DIRECT) begin
+        scan_checks++;
+        if (scan_out_low !== scan_in)
+          fail($sformatf("scan_out %h with clk low, scan_in %h", scan_out_low, scan_in));
+        if (scan_out_high !== scan_in_history[$])
+          fail($sformatf("scan_out %h with clk high, scan_in %h at the rising edge", scan_out_high, scan_in_history[$]));
+        scan_in_history[$] = scan_in;
+      end
+    endfunction
+
+    function bit direct_scan_path();
+      for (int c = 2; c < scan_in_history.size(); c++)
+        if (scan_low_history[c] !== scan_in_history[c] || scan_high_history[c] !== scan_in_history[c-1])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void find_scan_chains();
+      int total = scan_in_history.size();
+      for (int j = 0; j < SCAN_CHAINS; j++) begin
+        bit found = 1'b0;
+        for (int n = 1; n < total - 64 && !found; n++)
+          for (int polarity = 0; polarity < 2 && !found; polarity++) begin
+            bit match = 1'b1;
+            for (int c = n + 2; c < total && match; c++)
+              if (scan_low_history[c][j] !== (scan_in_history[c-n][j] ^ polarity[0]))
+                match = 1'b0;
+            if (match) begin
+              found = 1'b1;
+              scan_length[j] = n;
+              scan_inverted[j] = polarity[0];
+            end
+          end
+        if (!found)
+          fail($sformatf("scan_out[%0d] never repeats scan_in[%0d] while shifting", j, j));
+      end
+    endfunction
+
+    // Shift through the reset at the start of the run. Twelve chains with no
+    // flops answer at once, and stitched ones need a longer shift.
+    task probe_scan();
+      scan_path = SCAN_PROBING;
+      scan_shift = 1'b1;
+      core_reset_left = SCAN_PROBE_CYCLES + 4;
+      bus_reset_left = SCAN_PROBE_CYCLES + 4;
+      run_cycles(SCAN_PROBE_CYCLES);
+      if (direct_scan_path()) begin
+        scan_path = SCAN_DIRECT;
+        scan_checks = scan_in_history.size();
+        $display("%s: scan_out follows scan_in through the lockup latches", test_name);
+      end else begin
+        core_reset_left = SCAN_SEARCH_CYCLES - SCAN_PROBE_CYCLES + 4;
+        bus_reset_left = SCAN_SEARCH_CYCLES - SCAN_PROBE_CYCLES + 4;
+        run_cycles(SCAN_SEARCH_CYCLES - SCAN_PROBE_CYCLES);
+        find_scan_chains();
+        scan_path = SCAN_STITCHED;
+        for (int j = 0; j < SCAN_CHAINS; j++)
+          $display("%s: scan chain %0d repeats scan_in after %0d cycles%s", test_name, j, scan_length[j],
+                   scan_inverted[j] ? ", inverted" : "");
+      end
+      scan_in_history = {scan_in_history[$]};
+      scan_high_history.delete();
+      scan_low_history.delete();
+      scan_shift = 1'b0;
+    endtask
+
     function void observe_bus();
       if (bus_out_valid !== (bus_expect_valid && bus_rst_n))
         fail($sformatf("bus_out_valid %b, expected %b", bus_out_valid, bus_expect_valid && bus_rst_n));
@@ -859,6 +1005,7 @@ package rename_tile_bench_pkg;
           fail($sformatf("first cycle after reset: dec_ready %b ren_valid %b", dec_ready, ren_valid));
         if (dec_ready === 1'bx || dec_ready === 1'bz)
           fail("dec_ready is unknown");
+        observe_decode_ready();
         observe_output();
       end
       observe_bus();
@@ -987,6 +1134,9 @@ package rename_tile_bench_pkg;
       end
       cfg_elim_en = elim_setting;
       cfg_zero_en = zero_setting;
+      test_mode = scan_shift;
+      scan_en = scan_shift;
+      scan_in = SCAN_CHAINS'(scan_random.next());
       drive_recovery();
       drive_release();
       drive_decode();
@@ -1103,6 +1253,8 @@ package rename_tile_bench_pkg;
           bus_words++;
       end
       previous_in_reset = !rst_n;
+      previous_dec_ready = rst_n === 1'b1 && dec_ready === 1'b1;
+      previous_transfer = dec_valid && dec_ready === 1'b1;
     endfunction
 
     // one clock cycle, in parts around the port copies
@@ -1125,6 +1277,7 @@ package rename_tile_bench_pkg;
       observe();
       drive();
       ready_history.push_back(ren_ready === 1'b1);
+      decode_ready_history.push_back(rst_n === 1'b1 && dec_ready === 1'b1);
       account();
     endfunction
 
@@ -2172,6 +2325,150 @@ package rename_tile_bench_pkg;
       drain_and_count();
     endtask
 
+    // Allocate or release until exactly target tags are free. The consumer
+    // keeps its releases queued meanwhile, and they are sent from here.
+    task hold_free_at(int target);
+      wait_idle();
+      run_cycles(6);
+      while (model.free_tags() < target) begin
+        int missing = target - model.free_tags();
+        if (sink.release_queue.size() == 0) begin
+          fail($sformatf("bench: %0d tags free and none left to release", model.free_tags()));
+          finish_run();
+        end
+        for (int k = 0; k < WIDTH && k < missing && sink.release_queue.size() > 0; k++)
+          forced_release_tags.push_back(sink.release_queue.pop_front());
+        forced_release_cycle = cycle + 1;
+        run_cycles(6);
+      end
+      while (model.free_tags() > target) begin
+        int surplus = model.free_tags() - target;
+        int serial = send(writing_group(surplus < WIDTH ? surplus : WIDTH));
+        wait_delivered(serial);
+        run_cycles(3);
+      end
+      run_cycles(6);
+    endtask
+
+    function void release_queued(int lanes);
+      for (int k = 0; k < lanes && sink.release_queue.size() > 0; k++)
+        forced_release_tags.push_back(sink.release_queue.pop_front());
+      forced_release_cycle = cycle + 1;
+    endfunction
+
+    task test_list();
+      decoded_group g;
+      group_expectation e;
+      int serial;
+      int taken;
+      tag_t tag;
+      tag_t free_tags [$];
+
+      dec_percent = 100;
+      ren_percent = 100;
+      stimulus = QUEUED;
+      sink.resolutions_enabled = 1'b1;
+      sink.resolve_delay = 0;
+      sink.retire_latency = 1;
+      settle();
+
+      // every free tag released once more, two of them in several lanes
+      for (int t = 1; t < NUM_PREGS; t++)
+        if (model.count[t] == 0)
+          free_tags.push_back(tag_t'(t));
+      for (int k = 0; k < 3; k++)
+        forced_release_tags.push_back(free_tags[0]);
+      for (int k = 0; k < 2; k++)
+        forced_release_tags.push_back(free_tags[$]);
+      while (forced_release_tags.size() > 0 || free_tags.size() > 0) begin
+        while (forced_release_tags.size() < WIDTH && free_tags.size() > 0)
+          forced_release_tags.push_back(free_tags.pop_front());
+        foreach (forced_release_tags[k])
+          model.allow_beyond_count(forced_release_tags[k]);
+        forced_release_cycle = cycle + 1;
+        step();
+      end
+      run_cycles(6);
+
+      // The list holds the twenty highest tags when every tag below them
+      // comes back at once. Groups of ten then take them while the segment
+      // counts below the list fall through 64.
+      sink.releases_enabled = 1'b0;
+      hold_free_at(LIST_ENTRIES);
+      while (sink.release_queue.size() > 0) begin
+        release_queued(WIDTH);
+        step();
+      end
+      run_cycles(6);
+      for (int k = 0; k < (NUM_PREGS - ARCH_REGS) / WIDTH - 1; k++)
+        void'(send(writing_group(WIDTH)));
+      settle();
+
+      // a retired tag released in two lanes is freed once
+      serial = send(writing_group(WIDTH / 2));
+      wait_delivered(serial);
+      run_cycles(4);
+      for (int k = 0; k < WIDTH / 2; k++) begin
+        tag = sink.release_queue.pop_front();
+        forced_release_tags.push_back(tag);
+        forced_release_tags.push_back(tag);
+        model.allow_beyond_count(tag);
+      end
+      forced_release_cycle = cycle + 1;
+      step();
+      run_cycles(6);
+
+      // A group of m runs the list down to m or m + 1 tags. Ten tags
+      // released one edge after its transfer join the picker's view in the
+      // cycle after its commit.
+      for (int m = 1; m <= WIDTH; m++)
+        for (int spare = 0; spare < 2; spare++) begin
+          hold_free_at(m + spare);
+          if (sink.release_queue.size() < WIDTH)
+            fail("bench: fewer than ten tags waiting to be released");
+          serial = send(writing_group(m));
+          wait_taken(serial);
+          taken = taken_at[serial];
+          e = expect_group(serial, $sformatf("%0d allocations from a list of %0d", m, m + spare));
+          e.head_cycle = taken + 4;
+          release_queued(WIDTH);
+          forced_release_cycle = taken + 1;
+          wait_delivered(serial);
+        end
+      sink.releases_enabled = 1'b1;
+      settle();
+
+      // one-cycle core resets one to three edges after ten tags are released
+      for (int d = 1; d <= 3; d++) begin
+        core_reset_left = 2;
+        run_cycles(4);
+        settle();
+        sink.releases_enabled = 1'b0;
+        g = empty_group();
+        for (int i = 0; i < WIDTH; i++)
+          alu(g, i, 1 + i, 0, 0);
+        serial = send(g);
+        wait_delivered(serial);
+        run_cycles(4);
+        release_queued(WIDTH);
+        step();
+        run_cycles(d - 1);
+        core_reset_left = 1;
+        step();
+        sink.releases_enabled = 1'b1;
+        for (int k = 0; k < (NUM_PREGS - ARCH_REGS) / WIDTH + 1; k++)
+          void'(send(writing_group(WIDTH)));
+        settle();
+      end
+
+      // mixed traffic
+      stimulus = RANDOM;
+      move_percent = 20;
+      sink.retire_latency = 4;
+      run_cycles(800);
+      drain_and_count();
+    endtask
+
     function new(string name, int run_seed, int error_limit);
       test_name = name;
       seed = run_seed;
@@ -2183,6 +2480,7 @@ package rename_tile_bench_pkg;
       trace = 1'b0;
 
       random = new(seed);
+      scan_random = new(seed + 7919);
       sink = new(random);
       model = new();
 
@@ -2190,6 +2488,9 @@ package rename_tile_bench_pkg;
       error_count = 0;
       stop_requested = 1'b0;
       ready_history.push_back(1'b0);
+      decode_ready_history.push_back(1'b0);
+      previous_dec_ready = 1'b0;
+      previous_transfer = 1'b0;
       last_reset_edge = 0;
       previous_in_reset = 1'b1;
       offering = 1'b0;
@@ -2222,6 +2523,14 @@ package rename_tile_bench_pkg;
       forced_release_cycle = -1;
       hold_valid_in_reset = 1'b0;
       bus_force_cycle = -1;
+      scan_path = SCAN_PROBING;
+      scan_shift = 1'b0;
+      scan_checks = 0;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      scan_out_high = '0;
+      write_register = 1;
       bus_percent = 70;
       bus_expect_valid = 1'b0;
       bus_known = 1'b0;
@@ -2266,8 +2575,7 @@ package rename_tile_bench_pkg;
     endfunction
 
     task run();
-      core_reset_left = 4;
-      bus_reset_left = 4;
+      probe_scan();
       run_cycles(6);
 
       case (test_name)
@@ -2278,6 +2586,7 @@ package rename_tile_bench_pkg;
         "review": test_review();
         "recovery": test_recovery();
         "tags": test_tags();
+        "list": test_list();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -149,6 +149,12 @@ module rename_tile_tb;
       if (bench.stop_requested)
         bench.finish_run();
       ->bench.tick;
+
+      // scan_out once with clk high after scan_in has changed, once with clk low
+      #(period_ns * 0.15);
+      bench.scan_out_high = scan_out;
+      #(period_ns * 0.4);
+      bench.observe_scan(scan_out);
     end
   end
 
@@ -171,6 +177,9 @@ module rename_tile_tb;
   endfunction
 
   function automatic void apply_inputs();
+    test_mode = bench.test_mode;
+    scan_en = bench.scan_en;
+    scan_in = bench.scan_in;
     cfg_elim_en = bench.cfg_elim_en;
     cfg_zero_en = bench.cfg_zero_en;
     dec_valid = bench.dec_valid;
