@@ -51,6 +51,16 @@ markers. A dash means the stage did not produce the figure.
      - -
      - 9,626
      - `tile_first_placement`_
+   * - route-160
+     - tile
+     - routing and stream-out
+     - 14.2
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 9,879
+     - `rename_tile_first_signoff`_
    * - stripe-place
      - stripe
      - placement
@@ -65,6 +75,7 @@ markers. A dash means the stage did not produce the figure.
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
 .. _stripe_placement: stripe_placement.rst
+.. _rename_tile_first_signoff: rename_tile_first_signoff.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_ and `tile_mutants`_.
