@@ -49,15 +49,15 @@ a net of one name. The scan enable tree names each buffer and its net alike
 
 The timing reports of sign-off agree with the flow within a few ps:
 
-=======  =====  =========  ========
-Mode     Corner  Setup     Hold
-=======  =====  =========  ========
-func     SS     +29.6      +29.4
-func     TT     +61.2      +17.9
-func     FF     +72.0      +6.7
-shift    FF     +1396.0    +6.7
-capture  SS     +1365.4    +29.4
-=======  =====  =========  ========
+=======  ======  =========  ========
+Mode     Corner  Setup      Hold
+=======  ======  =========  ========
+func     SS      +29.6      +29.4
+func     TT      +61.2      +17.9
+func     FF      +72.0      +6.7
+shift    FF      +1396.0    +6.7
+capture  SS      +1365.4    +29.4
+=======  ======  =========  ========
 
 Hold at FF keeps 6.7 ps, which covers the 4 to 6 ps by which flat timing at
 the stripe reads hold inside a block worse, with little to spare.
