@@ -61,3 +61,51 @@ capture  SS      +1365.4    +29.4
 
 Hold at FF keeps 6.7 ps, which covers the 4 to 6 ps by which flat timing at
 the stripe reads hold inside a block worse, with little to spare.
+
+The whole run on the routed tile passed every check that applies to it but
+one. The record check failed only because ``runs/signoff.csv`` had no row
+for the tile yet, and a second whole run with ``--record`` writes it.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4    PASS  slack        45 of 45
+   PASS  size         2 of 2    PASS  corners      14 of 14
+   PASS  design      14 of 14   PASS  coverage      3 of 3
+   PASS  structure    7 of 7    PASS  bench        15 of 15
+   PASS  grid         7 of 7    PASS  power         3 of 3
+   PASS  crossings    4 of 4    PASS  routing       6 of 6
+   PASS  lvs          7 of 7    PASS  gatesim      24 of 24
+   PASS  equiv        5 of 5    PASS  drc           3 of 3
+   PASS  rtl          6 of 6    PASS  ir            2 of 2
+   PASS  parasitics   3 of 3    PASS  mutants       2 of 2
+   PASS  electrical  19 of 19   PASS  exceptions    3 of 3
+   PASS  clocks      15 of 15   PASS  constrained  26 of 26
+   PASS  sdc         29 of 29   PASS  goals         1 of 1
+   ERROR record       0 of 1   runs/signoff.csv has no row for rename_tile
+   SIGNOFF FAIL rename_tile (not signed off): 27 passed; failed: record
+
+Its main figures:
+
+==============================  ==================================
+Figure                          Value
+==============================  ==================================
+Setup slack, func SS            29.6 ps
+Hold slack, func FF             6.7 ps
+Clock latency, skew (SS)        193.9 ps, 18.3 ps
+Clock slew at the registers     33.8 ps (limit 60)
+Power in the workload           36.3 mW
+Static IR drop                  0.315% (2.2 mV; limit 0.6%)
+Mutants caught                  90% of all, 95% of control
+Line and branch coverage        100%, 100%
+Router violations, DRC          0, 0
+==============================  ==================================
+
+The rtl check rests 52 of 22,866 compare points on 20,000 random cycles
+(the free list's ``join_rank_q`` registers), as its note says. The DRC deck
+ran on 40 of the die's 200 windows, and 24,973 markers in 12 rules that stock
+blocks also break were not judged. The IR drop is static, at the workload's
+power. The requirements ask for 3% at 1.25 times the peak, shared as 0.6% in
+the tile, and the drop scales with current, so 0.315% at the workload's power
+is 0.39% at 1.25 times it, if the workload is the peak. The scan-shift power
+configuration has not been run.
+
