@@ -1,4 +1,5 @@
-.PHONY: stripe stripe-synth stripe-floorplan stripe-pdn stripe-place stripe-report stripe-image stripe-check clean-stripe
+.PHONY: stripe stripe-synth stripe-floorplan stripe-pdn stripe-place stripe-cts stripe-test-hold stripe-route stripe-gds stripe-report \
+	stripe-image stripe-check clean-stripe
 
 STRIPE := rename_stripe
 STRIPE_BUILD := build/$(STRIPE)
@@ -9,6 +10,8 @@ STRIPE_SDC := constraints/$(STRIPE)/func.sdc
 STRIPE_SDC_ALL := $(wildcard constraints/$(STRIPE)/*.sdc)
 STRIPE_MODES := func shift capture
 STRIPE_CORNERS := ss ff
+stripe_reports = $(foreach mode,$(STRIPE_MODES),$(foreach corner,$(STRIPE_CORNERS), \
+	$(STRIPE_BUILD)/reports/$(1)_$(mode)_$(corner).rpt))
 
 # The tile comes in as its abstract: LEF for the layout and Liberty for each corner.
 STRIPE_TILE_VIEWS ?= build/rename_tile/views
@@ -33,7 +36,7 @@ define stripe_step
 	  || { tail -30 $(STRIPE_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-stripe: stripe-report stripe-image stripe-check
+stripe: stripe-report stripe-cts stripe-route stripe-gds stripe-image stripe-check
 
 # synthesis, with the tile as a black box timed by its slow view
 STRIPE_SYNTH_ENV = SYNTH_TOP=$(STRIPE) \
@@ -77,13 +80,53 @@ $(STRIPE_BUILD)/3_place.odb $(STRIPE_BUILD)/3_place.def &: $(STRIPE_BUILD)/stamp
 	$(call stripe_step,place,3_place)
 stripe-place: $(STRIPE_BUILD)/3_place.odb
 
-# timing of the placed stripe in every mode at both corners, one session each
-STRIPE_REPORTS := $(foreach mode,$(STRIPE_MODES),$(foreach corner,$(STRIPE_CORNERS), \
-	$(STRIPE_BUILD)/reports/3_place_$(mode)_$(corner).rpt))
-$(STRIPE_BUILD)/reports/3_place_%.rpt: $(STRIPE_BUILD)/3_place.odb $(STRIPE_FLOW)/report.tcl $(STRIPE_LAYOUT_COMMON)
-	@mkdir -p $(@D)
-	$(STRIPE_ENV) STAGE=3_place MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(PNR_RUN) $(STRIPE_FLOW)/report.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
+# clock tree and repair
+$(STRIPE_BUILD)/stamps/cts: $(STRIPE_BUILD)/3_place.odb $(STRIPE_FLOW)/cts.tcl $(STRIPE_LAYOUT_COMMON) FORCE
+	$(call stripe_stamp,$(PNR_RUN) $(CTS_ARGS))
+$(STRIPE_BUILD)/4_cts.odb: $(STRIPE_BUILD)/stamps/cts
+	$(call stripe_step,cts,4_cts)
+stripe-cts: $(call stripe_reports,4_cts)
+	@cat $(patsubst %.rpt,%.summary,$^)
+
+# hold in the test modes
+$(STRIPE_BUILD)/stamps/test_hold: $(STRIPE_BUILD)/4_cts.odb $(STRIPE_FLOW)/test_hold.tcl $(STRIPE_LAYOUT_COMMON) FORCE
+	$(call stripe_stamp,$(PNR_RUN))
+$(STRIPE_BUILD)/5_test_hold.odb: $(STRIPE_BUILD)/stamps/test_hold
+	$(call stripe_step,test_hold,5_test_hold)
+stripe-test-hold: $(call stripe_reports,5_test_hold)
+	@cat $(patsubst %.rpt,%.summary,$^)
+
+# routing, and the final database, DEF and netlist, written before any extraction
+$(STRIPE_BUILD)/stamps/route: $(STRIPE_BUILD)/5_test_hold.odb $(STRIPE_FLOW)/route.tcl $(STRIPE_LAYOUT_COMMON) FORCE
+	$(call stripe_stamp,$(PNR_RUN))
+$(STRIPE_BUILD)/6_route.odb: $(STRIPE_BUILD)/stamps/route
+	$(call stripe_step,route,6_route)
+
+STRIPE_FINAL := $(addprefix $(STRIPE_BUILD)/final,.odb .def .v)
+$(STRIPE_FINAL) &: $(STRIPE_BUILD)/6_route.odb $(STRIPE_FLOW)/finish.tcl $(STRIPE_LAYOUT_COMMON)
+	$(call stripe_step,finish,7_finish)
+stripe-route: $(STRIPE_FINAL) $(call stripe_reports,final)
+	@cat $(patsubst %.rpt,%.summary,$(call stripe_reports,final))
+
+# stream-out, with the kit's cells and the tile's own GDS merged in
+STRIPE_TILE_GDS ?= build/rename_tile/final.gds
+$(STRIPE_BUILD)/final.gds: $(STRIPE_BUILD)/final.def $(STRIPE_FLOW)/gds.py $(STRIPE_TILE_LEF) $(STRIPE_TILE_GDS)
+	@mkdir -p $(STRIPE_BUILD)/logs
+	$(STRIPE_ENV) TILE_GDS=$(STRIPE_TILE_GDS) $(KLAYOUT_RUN) $(STRIPE_FLOW)/gds.py > $(STRIPE_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(STRIPE_BUILD)/logs/gds.log; exit 1; }
+	@tail -2 $(STRIPE_BUILD)/logs/gds.log
+stripe-gds: $(STRIPE_BUILD)/final.gds
+
+# timing of each stage in every mode at both corners, one session each
+define stripe_report
+$(STRIPE_BUILD)/reports/$(1)_%.rpt: $(STRIPE_BUILD)/$(1).odb $(STRIPE_FLOW)/report.tcl $(STRIPE_LAYOUT_COMMON)
+	@mkdir -p $$(@D)
+	$(STRIPE_ENV) STAGE=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  $(PNR_RUN) $(STRIPE_FLOW)/report.tcl > $$@ 2>&1 || { tail -30 $$@; exit 1; }
+endef
+$(foreach stage,3_place 4_cts 5_test_hold final,$(eval $(call stripe_report,$(stage))))
+
+STRIPE_REPORTS := $(call stripe_reports,3_place)
 stripe-report: $(STRIPE_REPORTS)
 	@cat $(STRIPE_REPORTS:.rpt=.summary)
 
@@ -101,4 +144,4 @@ stripe-check: $(STRIPE_BUILD)/$(STRIPE_CHECK_STAGE).odb
 
 clean-stripe:
 	rm -rf $(STRIPE_BUILD)/stamps $(STRIPE_BUILD)/synth $(STRIPE_BUILD)/*.odb $(STRIPE_BUILD)/*.def \
-	  $(STRIPE_BUILD)/reports $(STRIPE_BUILD)/logs
+	  $(STRIPE_BUILD)/final.v $(STRIPE_BUILD)/final.gds $(STRIPE_BUILD)/reports $(STRIPE_BUILD)/logs

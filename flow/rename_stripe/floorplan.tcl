@@ -141,6 +141,49 @@ dict for {number inst} $tiles {
   $inst setPlacementStatus LOCKED
 }
 
+# tracks for the mirrored row
+# The router finds no access point on most pins whose centre lies off its tracks, even by 8 nm, so the pins that the
+# mirrored tiles leave off track get a track pattern of their own, over the height of that row.
+foreach layer [lsort -unique [lmap pin [edge_pins $tile_master y] { [lindex $pin 0] getName }]] {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [track_pattern [[ord::get_db_tech] findLayer $layer] y] start count step
+  set residues {}
+  set low [[$block getDieArea] yMax]
+  set high 0
+  dict for {number inst} $tiles {
+    if {[$inst getOrient] ne "MX"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+    foreach mterm [$tile_master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set iterm [$inst findITerm [$mterm getName]]
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer} {
+            continue
+          }
+          set pin [$iterm getBBox]
+          set residue [expr {(([$pin yMin] + [$pin yMax]) / 2 - $start) % $step}]
+          if {$residue != 0} {
+            dict incr residues $residue
+          }
+        }
+      }
+    }
+  }
+  foreach residue [dict keys $residues] {
+    set first [expr {$low + ($start + $residue - $low) % $step}]
+    set tracks [expr {($high - $first) / $step + 1}]
+    $grid addGridPatternY $first $tracks $step
+    puts "$layer: [dict get $residues $residue] pins of the mirrored row $residue dbu off track, $tracks tracks added"
+  }
+}
+
 # rows and taps
 # Row pieces narrower than a plain channel are dropped, so the channels between tiles stay free of cells.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

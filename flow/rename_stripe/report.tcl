@@ -3,12 +3,46 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 load_stage $stage $corner
-read_sdc [dict get $modes $mode]
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set name ${stage}_${mode}_$corner
-set summary [list "$stage, $mode mode, $corner corner, estimated wires, ideal clocks, ps"]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+
+# wires
+# Parasitics come ahead of the constraints, so that the register nearest the mean arrival is found on real wires,
+# and again after them, whose output loads they must see. An extraction reaches the timer only through a SPEF
+# written and read back, and left alone it times every routed net as bare pins.
+set spef $build/reports/$name.spef
+if {$routed} {
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+}
+proc load_wires {} {
+  global routed spef
+  if {$routed} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+load_wires
+set ::clock_tree_built $tree
+read_sdc [dict get $modes $mode]
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+load_wires
+
+set wires [expr {$routed ? "extracted wires" : "estimated wires"}]
+set clocks [expr {$tree ? "propagated clocks" : "ideal clocks"}]
+set summary [list "$stage, $mode mode, $corner corner, $wires, $clocks, ps"]
 lappend summary [format "setup %.1f (total %.1f), hold %.1f (total %.1f)" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
@@ -33,8 +67,26 @@ foreach bterm [$block getBTerms] {
     incr buffers
   }
 }
-lappend summary [format "%d stripe cells, %d of them port buffers; RVT %d, LVT %d, SLVT %d" $cells $buffers \
-  [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL]]
+lappend summary [format "%d stripe cells, %d of them port buffers; RVT %d, LVT %d, SLVT %d (%.1f%%, limit %.0f%%)" \
+  $cells $buffers [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] \
+  [expr {100.0 * [dict get $flavours SL] / $cells}] [expr {100 * $slvt_share_limit}]]
+
+# tile registers against the stripe's own mean, in the functional mode
+if {$tree && $mode eq "func"} {
+  lassign [tile_clock_offsets $corner] mean offsets
+  lassign $tile_clock_window low high
+  set outside {}
+  dict for {tile offset} $offsets {
+    if {$offset < $low || $offset > $high} {
+      lappend outside $tile
+    }
+  }
+  set values [dict values $offsets]
+  lappend summary [format "tile registers %+.1f to %+.1f from the stripe mean %.1f (window %+d to %+d)%s" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $low $high \
+    [expr {[llength $outside] ? ", outside: $outside" : ""}]]
+  lappend summary [join [lmap {tile offset} $offsets { format "%s %+.1f" $tile $offset }] ", "]
+}
 
 set findings $build/reports/${name}_check_setup.txt
 check_setup -verbose > $findings

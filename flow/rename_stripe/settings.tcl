@@ -37,9 +37,31 @@ set macro_halo {0.5 0.27}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
+set top_layer M7
+set rc_rules $platform/rcx_patterns.rules
+
+# fill
+# Each threshold has its own fillers, and a gap takes those of its row's implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$flavour
+  }
+}
 
 # placement
 set place_density 0.6
+
+# clock tree
+# The tree is built of SLVT buffers, as the tile's own is, so that both scale alike from SS to FF and the tile
+# registers stay near the stripe's mean at both corners.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set tile_clock_window {-55 45}
+set hold_margin 10
+set hold_buffer_percent 100
+set slvt_share_limit 0.25
+set area_per_period 10
 
 # One corner a session: with several loaded, a generated clock's latency mixes them.
 proc load_libraries {corner} {
@@ -55,6 +77,63 @@ proc load_stage {stage corner} {
   read_db $build/$stage.odb
   set_dont_use $dont_use
   source $platform/setRC.tcl
+}
+
+# Both corners in one session, for repair in the functional mode, which has no generated clock.
+proc load_corners {stage} {
+  global build dont_use platform corner_libs
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build/$stage.odb
+  set_dont_use $dont_use
+  source $platform/setRC.tcl
+}
+
+# The tile's clock tree delay from its clk pin to its registers, as its Liberty gives it: {slews min max} of the
+# rising edge.
+proc tile_tree_delay {corner} {
+  global corner_libs
+  set channel [open [lindex [dict get $corner_libs $corner] end]]
+  set text [read $channel]
+  close $channel
+  set pin [string first {pin("clk")} $text]
+  set tables {}
+  foreach side {min max} {
+    set at [string first "timing_type : ${side}_clock_tree_path" $text $pin]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    lappend tables [split $values ,]
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+  regexp $pattern $text -> slews
+  list [split $slews ,] {*}$tables
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Clock arrival at each tile's registers against the mean of the stripe's own core_clk registers, in ps, with one
+# corner loaded and the tree marked as built. Early and late take the SDC's derates, as the registers' own do.
+proc tile_clock_offsets {corner} {
+  lassign [tile_tree_delay $corner] slews low high
+  set mean [mean_clock_arrival core_clk]
+  set offsets {}
+  foreach number {0 1 2 3 4 5 6 7} {
+    set pin [get_pins u_tile$number/clk]
+    set slew [get_property $pin slew_max_rise]
+    set early [expr {[get_property $pin arrival_min_rise] + 0.95 * [interpolate $slews $low $slew]}]
+    set late [expr {[get_property $pin arrival_max_rise] + 1.05 * [interpolate $slews $high $slew]}]
+    dict set offsets u_tile$number [expr {($early + $late) / 2 - $mean}]
+  }
+  list $mean $offsets
 }
 
 proc um {value} {

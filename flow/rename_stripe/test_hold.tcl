@@ -1,0 +1,24 @@
+source flow/rename_stripe/settings.tcl
+load_corners 4_cts
+set ::clock_tree_built 1
+read_sdc [dict get $modes shift]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+report_worst_slack -min
+
+# hold in the test modes
+# Under test_mode the APB registers and the channel registers share scan_phase3 through muxes of their own, whose
+# trees were never balanced, being apb_clk and core_clk in the functional mode. Their paths get their hold repair
+# here. With both corners loaded a phase gets the slow latency up to its divider at FF too, so this may pad a little
+# more than the single-corner timing asks.
+set_opt_config -area_per_period $area_per_period
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $build/5_test_hold.odb
