@@ -78,8 +78,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=bus"
-    ]
+      "+test=bus",
+      "+test=apb",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=config",
+      "+test=tap",
+      "+test=scan",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rename_stripe_model.sv",

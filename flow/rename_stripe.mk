@@ -131,7 +131,7 @@ stripe-report: $(STRIPE_REPORTS)
 	@cat $(STRIPE_REPORTS:.rpt=.summary)
 
 # picture and floorplan check
-$(STRIPE_BUILD)/$(STRIPE).png: $(STRIPE_BUILD)/3_place.def $(STRIPE_FLOW)/image.tcl
+$(STRIPE_BUILD)/$(STRIPE).png: $(STRIPE_BUILD)/final.def $(STRIPE_FLOW)/image.tcl
 	$(STRIPE_ENV) $(OPENROAD_RUN) $(STRIPE_FLOW)/image.tcl > $(STRIPE_BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(STRIPE_BUILD)/logs/image.log; exit 1; }
 stripe-image: $(STRIPE_BUILD)/$(STRIPE).png

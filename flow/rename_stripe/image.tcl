@@ -4,7 +4,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $tile_lef
-read_def $build/3_place.def
+read_def $build/final.def
 
 # tiles and the stripe's cells, without wires, taps or pin markers
 # Cells of the stripe are drawn only where a micron spans several pixels, hence the width.
