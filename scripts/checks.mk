@@ -8,8 +8,8 @@ CHECKS := build/checks
 CHECK_CELL_MODELS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
 
 # inputs, placed today and routed later
-TILE_CHECK_NETLIST ?= $(TILE_BUILD)/6_place.v
-TILE_CHECK_LAYOUT ?= $(TILE_BUILD)/6_place.def
+TILE_CHECK_NETLIST ?= $(TILE_BUILD)/final.v
+TILE_CHECK_LAYOUT ?= $(TILE_BUILD)/final.def
 STRIPE_CHECK_NETLIST ?= $(STRIPE_BUILD)/synth/synth.v
 STRIPE_CHECK_LAYOUT ?= $(STRIPE_BUILD)/3_place.def
 SCAN_SIM_NETLIST ?= $(TILE_CHECK_NETLIST)
@@ -37,9 +37,11 @@ define require
 endef
 
 # The kit models the RVT cells alone. LVT and SLVT cells have the same
-# function, so the simulated copy of a netlist names the RVT twin.
+# function, so the simulated copy of a netlist names the RVT twin. Fill and
+# decap cells have no model and no pins, so the copy leaves them out.
 define sim_copy
-	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)
+	sed -E -e '/^ *(FILLER|FILLERxp5|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$$/d' \
+	  -e 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)
 endef
 
 # Passes only on the simulator's exit status and the testbench's own verdict.
