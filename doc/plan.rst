@@ -113,8 +113,9 @@ A group in A cannot commit in a cycle when any of these holds:
 
 Moves count as possibly-allocating because elimination is decided in A, in
 the same cycle as the check. A group that stalls in A holds the groups behind
-it, and a transfer at a blocked edge goes into the skid register.
-``dec_ready`` is high in a cycle when the skid register is empty at its start.
+it. A transfer goes into D when D advances or is empty at that edge, and
+into the skid register otherwise. ``dec_ready`` is high in a cycle when the
+skid register is empty at its start.
 The output storage pops at a transfer on ``ren_valid`` and ``ren_ready``, and
 the ``ren_*`` outputs come from the main entry's registers. With
 ``ren_ready`` held high the storage never fills, so one group commits in
