@@ -61,6 +61,16 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 9,879
      - `rename_tile_first_signoff`_
+   * - stripe-route
+     - stripe
+     - routing and stream-out
+     - 53.7
+     - 0
+     - 2.1
+     - 0
+     - 0
+     - -
+     - `stripe_route`_
    * - stripe-place
      - stripe
      - placement
@@ -75,6 +85,7 @@ markers. A dash means the stage did not produce the figure.
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
 .. _stripe_placement: stripe_placement.rst
+.. _stripe_route: stripe_route.rst
 .. _rename_tile_first_signoff: rename_tile_first_signoff.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
