@@ -109,3 +109,43 @@ the tile, and the drop scales with current, so 0.315% at the workload's power
 is 0.39% at 1.25 times it, if the workload is the peak. The scan-shift power
 configuration has not been run.
 
+A second whole run with ``--record`` wrote the tile's row of
+``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  lvs          7 of 7 items passed, 265 s
+   PASS  equiv        5 of 5 items passed, 375 s
+   PASS  crossings    4 of 4 items passed, 877 s
+   PASS  electrical   19 of 19 items passed, 1187 s
+   PASS  parasitics   3 of 3 items passed, 1189 s
+   PASS  slack        45 of 45 items passed, 1192 s
+   PASS  corners      14 of 14 items passed, 1192 s
+   PASS  coverage     3 of 3 items passed, 1558 s
+   PASS  bench        15 of 15 items passed, 1714 s
+   PASS  rtl          6 of 6 items passed, 1728 s
+   PASS  power        3 of 3 items passed, 1819 s
+   PASS  ir           2 of 2 items passed, 1986 s
+   PASS  routing      6 of 6 items passed, 2095 s
+   PASS  gatesim      24 of 24 items passed, 2623 s
+   PASS  drc          3 of 3 items passed, 2629 s
+   PASS  mutants      2 of 2 items passed, 2984 s
+   PASS  exceptions   3 of 3 items passed, 3653 s
+   PASS  clocks       15 of 15 items passed, 3654 s
+   PASS  constrained  26 of 26 items passed, 3654 s
+   PASS  sdc          29 of 29 items passed, 3656 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rename_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
