@@ -234,3 +234,12 @@ ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/synth/synth.v
 ci-stripe: tile-views
 	$(MAKE) stripe-place stripe-check
 -include scripts/checks.mk
+
+# sign-off of both levels from the sources, the tile first since the stripe's
+# levels check reads the tile's own run, then the project's own checks
+.PHONY: signoff
+signoff: tile stripe
+	$(SIGNOFF) run signoff/rename_tile.toml -j 4
+	$(MAKE) checks-tile
+	$(SIGNOFF) run signoff/rename_stripe.toml -j 4
+	$(MAKE) slvt-stripe x-sim-stripe flat-timing

@@ -26,8 +26,10 @@ FLAT_CORNERS := ss ff
 FLAT_MODES := func shift capture
 TILE_FINAL_NETLIST ?= $(TILE_BUILD)/final.v
 STRIPE_FINAL_NETLIST ?= $(STRIPE_BUILD)/final.v
-tile_final_spef = $(TILE_BUILD)/final_$(1).spef
-stripe_final_spef = $(STRIPE_BUILD)/final_$(1).spef
+# parasitics as the sign-off run of each level extracted them
+SIGNOFF_BUILD ?= build/signoff
+tile_final_spef = $(SIGNOFF_BUILD)/rename_tile/parasitics/$(shell echo $(1) | tr a-z A-Z).spef
+stripe_final_spef = $(SIGNOFF_BUILD)/rename_stripe/parasitics/$(shell echo $(1) | tr a-z A-Z).spef
 
 # Fails, naming each file that is not there.
 define require
@@ -133,8 +135,8 @@ flat-timing:
 	  log=$(FLAT_RUN)/$${mode}_$$corner.log; \
 	  echo "flat timing: $$mode, $$corner, log $$log"; \
 	  MODE=$$mode CORNER=$$corner LIBS="$$libs" CHECK_THREADS=$(CHECK_THREADS) \
-	    TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_BUILD)/final_$$corner.spef \
-	    STRIPE_NETLIST=$(STRIPE_FINAL_NETLIST) STRIPE_SPEF=$(STRIPE_BUILD)/final_$$corner.spef \
+	    TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(SIGNOFF_BUILD)/rename_tile/parasitics/$${corner^^}.spef \
+	    STRIPE_NETLIST=$(STRIPE_FINAL_NETLIST) STRIPE_SPEF=$(SIGNOFF_BUILD)/rename_stripe/parasitics/$${corner^^}.spef \
 	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -q '^result ' $$log || { tail -5 $$log; status=1; }; \
 	done; done; \
