@@ -43,8 +43,19 @@ foreach tile $tiles {
 }
 puts "info  read $stripe_spef, and $tile_spef for [join $tiles {, }]"
 
+# The trees are built, so the port budgets count from the mean register
+# arrival, as the sign-off run takes them; clocks must propagate first.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The stripe's func constraints leave setup on the scan hops into the tiles to
+# the shift mode at the tiles' pins, which flat are hierarchical pins and end
+# no path, so the same exception is given through them.
+if {$mode eq "func"} {
+  set_false_path -setup -through [get_pins {u_tile*/scan_in[*]}]
+}
 
 # results in the libraries' unit
 set setup_worst [worst_slack -max]
