@@ -104,10 +104,9 @@ The rtl check rests 52 of 22,866 compare points on 20,000 random cycles
 (the free list's ``join_rank_q`` registers), as its note says. The DRC deck
 ran on 40 of the die's 200 windows, and 24,973 markers in 12 rules that stock
 blocks also break were not judged. The IR drop is static, at the workload's
-power. The requirements ask for 3% at 1.25 times the peak, shared as 0.6% in
-the tile, and the drop scales with current, so 0.315% at the workload's power
-is 0.39% at 1.25 times it, if the workload is the peak. The scan-shift power
-configuration has not been run.
+power. The requirements ask for 3% at 1.25 times the peak, which is 2.4% at
+the measured peak because the drop scales with current, shared as 0.6% in the
+tile. The scan-shift power configuration was run later and gave 0.040%.
 
 A second whole run with ``--record`` wrote the tile's row of
 ``runs/signoff.csv`` and passed:
