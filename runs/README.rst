@@ -70,7 +70,7 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 0
      - -
-     - `stripe_route`_
+     - `stripe_route`_, `stripe_first_signoff`_
    * - stripe-place
      - stripe
      - placement
@@ -86,6 +86,7 @@ markers. A dash means the stage did not produce the figure.
 .. _tile_first_placement: tile_first_placement.rst
 .. _stripe_placement: stripe_placement.rst
 .. _stripe_route: stripe_route.rst
+.. _stripe_first_signoff: stripe_first_signoff.rst
 .. _rename_tile_first_signoff: rename_tile_first_signoff.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
