@@ -5,8 +5,9 @@ Stripe first sign-off runs
 The stripe's first whole run was stopped by the machine's memory limit while
 the tile's whole run went on beside it. The second ran alone after the
 test-mode budgets of columns 1 and 2 were restated (see
-`stripe_route <stripe_route.rst>`_). Every check it finished passed but the
-gate simulation:
+`stripe_route <stripe_route.rst>`_). Every check passed but the gate simulation
+and the record, for which ``runs/signoff.csv`` has no stripe row yet (a run
+with ``--record`` writes it):
 
 .. code-block:: text
 
@@ -22,7 +23,9 @@ gate simulation:
    PASS  clocks       33 of 33    PASS  exceptions    3 of 3
    PASS  constrained  26 of 26    PASS  sdc          31 of 31
    PASS  coverage      3 of 3     PASS  mutants       2 of 2
-   FAIL  gatesim       4 of 18
+   FAIL  gatesim       4 of 18    PASS  drc           3 of 3
+   PASS  levels        1 of 1     ERROR record        0 of 1
+   SIGNOFF FAIL rename_stripe (not signed off): 27 passed; failed: gatesim, record
 
 The static drop from the bump array to the tile pins is 1.52% on VDD and
 1.53% on VSS, against the stripe's 1.8%, with each tile counted at the
