@@ -304,12 +304,19 @@ module rename_free_list
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(freed) <= WIDTH);
+`ifndef SYNTHESIS
+  // the checks wait for a first reset, because from a random start the
+  // stripe's reset synchronizer can hold rst_n high for the first edges.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $countones(freed) <= WIDTH);
 
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));
   end
+`endif
 
 endmodule

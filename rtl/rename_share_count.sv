@@ -151,6 +151,12 @@ module rename_share_count
   end
 
   // checks
+`ifndef SYNTHESIS
+  // the checks wait for a first reset, because from a random start the
+  // stripe's reset synchronizer can hold rst_n high for the first edges.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
+
   logic [NUM_PREGS-1:0] allocated;
   logic [3:0] group_lanes [NUM_PREGS];
 
@@ -166,8 +172,9 @@ module rename_share_count
   end
 
   for (genvar t = 1; t < NUM_PREGS; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 4'(count_q[t]) + group_lanes[t] <= 4'd3);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocated[t] |-> count_q[t] == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 4'(count_q[t]) + group_lanes[t] <= 4'd3);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) allocated[t] |-> count_q[t] == '0);
   end
+`endif
 
 endmodule
