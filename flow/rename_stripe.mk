@@ -76,7 +76,7 @@ stripe-pdn: $(STRIPE_BUILD)/2_pdn.odb
 
 $(STRIPE_BUILD)/stamps/place: $(STRIPE_BUILD)/2_pdn.odb $(STRIPE_FLOW)/place.tcl $(STRIPE_LAYOUT_COMMON) FORCE
 	$(call stripe_stamp,$(PNR_RUN))
-$(STRIPE_BUILD)/3_place.odb $(STRIPE_BUILD)/3_place.def &: $(STRIPE_BUILD)/stamps/place
+$(STRIPE_BUILD)/3_place.odb $(STRIPE_BUILD)/3_place.def $(STRIPE_BUILD)/3_place.v &: $(STRIPE_BUILD)/stamps/place
 	$(call stripe_step,place,3_place)
 stripe-place: $(STRIPE_BUILD)/3_place.odb
 

@@ -52,6 +52,13 @@ foreach flavour {R L SL} {
 # placement
 set place_density 0.6
 
+# scan
+set scan_chains 12
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_fanout 16
+set lockup_latch DLLx1_ASAP7_75t_R
+
 # clock tree
 # The tree is built of SLVT buffers, as the tile's own is, so that both scale alike from SS to FF and the tile
 # registers stay near the stripe's mean at both corners.
