@@ -66,6 +66,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set tile_clock_window {-55 45}
 set hold_margin 10
+# In the test modes the APB registers reach the synchronizers across 340 ps of clock skew, which routing moved by up to
+# 30 ps from the placement estimate, so their hold repair keeps a wider margin.
+set test_hold_margin 40
 set hold_buffer_percent 100
 set slvt_share_limit 0.25
 set area_per_period 10

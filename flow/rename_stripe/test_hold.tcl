@@ -13,7 +13,7 @@ report_worst_slack -min
 # here. With both corners loaded a phase gets the slow latency up to its divider at FF too, so this may pad a little
 # more than the single-corner timing asks.
 set_opt_config -area_per_period $area_per_period
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $test_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 
