@@ -242,4 +242,4 @@ signoff: tile stripe
 	$(SIGNOFF) run signoff/rename_tile.toml -j 4
 	$(MAKE) checks-tile
 	$(SIGNOFF) run signoff/rename_stripe.toml -j 4
-	$(MAKE) slvt-stripe x-sim-stripe flat-timing
+	$(MAKE) chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe flat-timing

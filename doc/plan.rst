@@ -557,8 +557,8 @@ Stripe chain j runs from ``scan_in[j]`` through its share of the stripe's
 west row-end registers (phase 3), a lockup latch on the
 channel clock, chain j of the tiles in the order 0, 4, 1, 5, 2, 6, 3, 7, and
 its share of the east row-end registers (phase 0), to ``scan_out[j]``. Each
-share is a band of the registers at consecutive heights, so the twelve chains
-differ by one register at most before the tiles and one after. ``scan_in`` is
+share is a band of the registers at consecutive heights, so the twelve
+shares at each end differ by one register at most. ``scan_in`` is
 timed against ``scan_phase3`` and ``scan_out`` against ``scan_phase0``. The
 RTL chains the tiles directly from ``scan_in[j]`` to ``scan_out[j]`` in the
 same order, and the layout's placement step swaps the registers and stitches
@@ -568,9 +568,9 @@ crossing keeps the same structure in every mode. The APB registers are not
 scanned either, because a chain hop between them and the ``core_clk``
 registers would be a crossing in the functional mode.
 
-A stripe chain holds 5,056 to 5,065 registers (eight tile chains of 610 or
-611, 88 west row-end registers and 88 or 89 east ones), which is about 51 us
-per load at 100 MHz. These counts are those of the layout's scan stitching.
+A stripe chain holds 5,056 to 5,066 registers (eight tile chains of 610 or
+611, and 88 or 89 row-end registers at each end), which is about 51 us per
+load at 100 MHz. These counts are those of the layout's scan stitching.
 
 Changing scan_en
 ----------------

@@ -1,7 +1,7 @@
 include tools/checks.mk
 
 .PHONY: checks-tile scan-sim-tile x-sim-tile slvt-tile hold-buffers-tile chains-tile \
-	slvt-stripe x-sim-stripe flat-timing
+	chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe flat-timing
 
 CHECK_THREADS := 4
 CHECKS := build/checks
@@ -108,6 +108,37 @@ else
 endif
 	$(call CHECK_SIM,$(X_STRIPE_RUN)/files.f,rename_stripe_reset_tb,$(X_STRIPE_RUN)/sim.log) || { tail -25 $(X_STRIPE_RUN)/sim.log; exit 1; }
 	$(call sim_verdict,$(X_STRIPE_RUN)/sim.log,RESET)
+
+# stripe scan chains, through the tile netlist
+# The stripe's synthesized netlist chains the tiles directly, with no own
+# flops and no lockup latch. STRIPE_UNSTITCHED=1 accepts that.
+STRIPE_SCAN_NETLIST ?= $(STRIPE_FINAL_NETLIST)
+STRIPE_UNSTITCHED ?=
+STRIPE_SCAN_EXPECT ?=
+STRIPE_CHAINS_RUN := $(CHECKS)/stripe/scan/chains
+STRIPE_SCAN_RUN := $(CHECKS)/stripe/scan/shift
+stripe_chains = python3 scripts/stripe_scan_chains.py $(1) $(2) $(if $(STRIPE_UNSTITCHED),--unstitched) \
+	--plusargs $(3)/expected.args --order $(3)/order.txt > $(3)/chains.txt; status=$$?; cat $(3)/chains.txt; exit $$status
+
+chains-stripe:
+	$(call require,$(STRIPE_SCAN_NETLIST) $(TILE_CHECK_NETLIST))
+	@rm -rf $(STRIPE_CHAINS_RUN) && mkdir -p $(STRIPE_CHAINS_RUN)
+	$(call stripe_chains,$(STRIPE_SCAN_NETLIST),$(TILE_CHECK_NETLIST),$(STRIPE_CHAINS_RUN))
+
+# stripe scan shift, entered from the pins
+scan-sim-stripe:
+	$(call require,$(STRIPE_SCAN_NETLIST) $(TILE_CHECK_NETLIST) $(CHECK_CELL_MODELS))
+	@rm -rf $(STRIPE_SCAN_RUN) && mkdir -p $(STRIPE_SCAN_RUN)
+	cp $(STRIPE_SCAN_NETLIST) $(STRIPE_SCAN_RUN)/traced_stripe.v
+	cp $(TILE_CHECK_NETLIST) $(STRIPE_SCAN_RUN)/traced_tile.v
+	$(call stripe_chains,$(STRIPE_SCAN_RUN)/traced_stripe.v,$(STRIPE_SCAN_RUN)/traced_tile.v,$(STRIPE_SCAN_RUN))
+	$(call sim_copy,$(STRIPE_SCAN_RUN)/traced_tile.v,$(STRIPE_SCAN_RUN)/rename_tile.v)
+	$(call sim_copy,$(STRIPE_SCAN_RUN)/traced_stripe.v,$(STRIPE_SCAN_RUN)/rename_stripe.v)
+	{ printf '%s\n' $(STRIPE_SCAN_EXPECT); cat $(STRIPE_SCAN_RUN)/expected.args; printf '%s\n' rtl/rename_pkg.sv $(CHECK_CELL_MODELS) \
+	  $(STRIPE_SCAN_RUN)/rename_tile.v $(STRIPE_SCAN_RUN)/rename_stripe.v tb/scan/rename_stripe_scan_tb.sv; } > $(STRIPE_SCAN_RUN)/files.f
+	start=$$(date +%s); $(call CHECK_SIM,$(STRIPE_SCAN_RUN)/files.f,rename_stripe_scan_tb,$(STRIPE_SCAN_RUN)/sim.log) \
+	  || { tail -25 $(STRIPE_SCAN_RUN)/sim.log; exit 1; }; echo "simulation: $$(($$(date +%s) - start)) s"
+	$(call sim_verdict,$(STRIPE_SCAN_RUN)/sim.log,SCAN)
 
 # threshold flavours
 slvt-tile:
