@@ -12,6 +12,8 @@ module rename_stripe_tb;
   localparam real APB_PERIOD = 10.0;
   localparam real TCK_PERIOD = 2.5;
   localparam int MAX_ERRORS = 20;
+  localparam int STREAM_PERIODS = 320;
+  localparam int STREAM_OVERLAP = 64;
 
   typedef struct packed {
     logic [WIDTH-1:0] op_valid;
@@ -292,6 +294,13 @@ module rename_stripe_tb;
   int unsigned words_dropped [ROWS];
   int unsigned tap_bits_checked = 0;
   int unsigned scan_samples = 0;
+
+  // scan chain structure and the stream through stitched chains
+  bit scan_path_known = 0;
+  bit chains_stitched = 0;
+  bit stream_on = 0;
+  logic [SCAN_CHAINS-1:0] stream_in [$];
+  logic [SCAN_CHAINS-1:0] stream_out [$];
 
   function automatic int unsigned random_word();
     random_state ^= random_state << 13;
@@ -1180,15 +1189,21 @@ module rename_stripe_tb;
     scan_model.tck_rise();
     #(TCK_PERIOD / 2);
     tck = 0;
-    scan_samples++;
-    if (scan_out !== scan_model.scan_out())
-      report_error($sformatf("scan: scan_out %h, expected %h (test_mode %b, phases %b%b)", scan_out, scan_model.scan_out(), test_mode,
-                             scan_model.phase_a, scan_model.phase_b));
+    if (!chains_stitched) begin
+      scan_samples++;
+      if (scan_out !== scan_model.scan_out())
+        report_error($sformatf("scan: scan_out %h, expected %h (test_mode %b, phases %b%b)", scan_out, scan_model.scan_out(), test_mode,
+                               scan_model.phase_a, scan_model.phase_b));
+    end
 
     // scan_in changes while phase 1 is high and phase 2 low, clear of every latch edge
     if (change_scan_in && scan_model.phase_a && scan_model.phase_b) begin
+      if (stream_on)
+        stream_out.push_back(scan_out);
       scan_in = SCAN_CHAINS'(random_word());
       scan_model.set_scan_in(scan_in);
+      if (stream_on)
+        stream_in.push_back(scan_in);
     end
   endtask
 
@@ -1199,16 +1214,101 @@ module rename_stripe_tb;
     while (scan_model.phase_a || scan_model.phase_b);
   endtask
 
+  // With test_mode and core_clk low the RTL's chains pass scan_in straight to scan_out. Chains stitched
+  // through the row-end scan flops hold scan_out instead, and only the stream check in shift mode applies.
   task automatic functional_scan_path();
+    logic [SCAN_CHAINS-1:0] held;
+    int follows = 0;
+    int holds = 0;
+    bit stitched;
+    held = scan_out;
     repeat (4) begin
-      scan_in = SCAN_CHAINS'(random_word());
+      do
+        scan_in = SCAN_CHAINS'(random_word());
+      while (scan_in === held);
       scan_model.set_scan_in(scan_in);
       #1;
       scan_samples++;
-      if (scan_out !== scan_in || scan_model.scan_out() !== scan_in)
+      if (scan_out === scan_in)
+        follows++;
+      if (scan_out === held)
+        holds++;
+      if (!chains_stitched && scan_path_known && (scan_out !== scan_in || scan_model.scan_out() !== scan_in))
         report_error($sformatf("scan: functional path gave %h for %h", scan_out, scan_in));
     end
+
+    if (follows != 4 && holds != 4) begin
+      report_error($sformatf("scan: functional path neither passes nor holds (%0d of 4 passed, %0d held %h)", follows, holds, held));
+      return;
+    end
+    stitched = holds == 4;
+    if (!scan_path_known) begin
+      scan_path_known = 1;
+      chains_stitched = stitched;
+      if (!stitched && scan_model.scan_out() !== scan_in)
+        report_error($sformatf("scan: model's functional path gave %h for %h", scan_model.scan_out(), scan_in));
+    end else if (stitched != chains_stitched)
+      report_error($sformatf("scan: functional path %s after test mode, %s before", stitched ? "holds" : "passes",
+                             chains_stitched ? "held" : "passed"));
   endtask
+
+  // Every chain j must give scan_out[j] = scan_in[j] of lag periods earlier, inverted when the lag is odd
+  // because each stitched scan flop has only QN. +scan_invert expects the opposite polarity, which must fail.
+  function automatic void check_stitched_chains();
+    int lags [SCAN_CHAINS];
+    bit complete = 1;
+    bit invert;
+    real mean;
+    string listed;
+    invert = $test$plusargs("scan_invert");
+
+    if (stream_in.size() != STREAM_PERIODS || stream_out.size() != STREAM_PERIODS) begin
+      report_error($sformatf("scan: stream holds %0d and %0d periods, expected %0d", stream_in.size(), stream_out.size(),
+                             STREAM_PERIODS));
+      return;
+    end
+
+    // lag search
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      int fits = 0;
+      lags[chain] = -1;
+      for (int lag = 0; lag <= STREAM_PERIODS - STREAM_OVERLAP; lag++)
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          bit same = 1;
+          for (int period = lag; period < STREAM_PERIODS && same; period++)
+            same = stream_out[period][chain] === (stream_in[period - lag][chain] ^ polarity[0]);
+          if (same) begin
+            fits++;
+            lags[chain] = lag;
+            if (polarity != ((lag % 2) ^ invert))
+              report_error($sformatf("scan: chain %0d lag %0d has polarity %0d, expected %0d", chain, lag, polarity,
+                                     (lag % 2) ^ invert));
+          end
+        end
+      if (fits != 1) begin
+        report_error($sformatf("scan: chain %0d fits %0d lags from 0 to %0d periods", chain, fits, STREAM_PERIODS - STREAM_OVERLAP));
+        complete = 0;
+        continue;
+      end
+      if (lags[chain] == 0)
+        report_error($sformatf("scan: chain %0d passes scan_in in shift mode with no lag", chain));
+      scan_samples += STREAM_PERIODS - lags[chain];
+    end
+    if (!complete)
+      return;
+
+    // balance
+    mean = 0.0;
+    foreach (lags[chain])
+      mean += real'(lags[chain]) / SCAN_CHAINS;
+    listed = "";
+    foreach (lags[chain]) begin
+      listed = {listed, $sformatf(" %0d", lags[chain])};
+      if ((lags[chain] > mean ? lags[chain] - mean : mean - lags[chain]) > 0.02 * mean)
+        report_error($sformatf("scan: chain %0d lag %0d is more than 2%% from the mean %.2f", chain, lags[chain], mean));
+    end
+    $display("scan: chains stitched, lags%s (mean %.2f), stream of %0d periods", listed, mean, STREAM_PERIODS);
+  endfunction
 
   // core side
   task automatic wait_core(int cycles);
@@ -1621,6 +1721,11 @@ module rename_stripe_tb;
       core_clk = 0;
       scan_model.set_core_clk(0);
     end
+    functional_scan_path();
+    if (!scan_path_known)
+      return;
+    if (!chains_stitched)
+      $display("scan: chains direct, scan_out checked against the model at every tck edge");
     repeat (4)
       tck_cycle(0);
     functional_scan_path();
@@ -1646,8 +1751,15 @@ module rename_stripe_tb;
     #5;
     scan_en = 1;
     #5;
-    repeat (40)
-      tck_cycle(1);
+    if (chains_stitched) begin
+      stream_on = 1;
+      while (stream_in.size() < STREAM_PERIODS)
+        tck_cycle(1);
+      stream_on = 0;
+      check_stitched_chains();
+    end else
+      repeat (40)
+        tck_cycle(1);
 
     // out of test mode with every latch holding scan_in
     repeat (4)
