@@ -236,10 +236,13 @@ ci-stripe: tile-views
 -include scripts/checks.mk
 
 # sign-off of both levels from the sources, the tile first since the stripe's
-# levels check reads the tile's own run, then the project's own checks
+# levels check reads the tile's own run, each level's scan-shift power
+# configuration, and then the project's own checks
 .PHONY: signoff
 signoff: tile stripe
 	$(SIGNOFF) run signoff/rename_tile.toml -j 4
+	$(SIGNOFF) run signoff/rename_tile_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_tile
 	$(MAKE) checks-tile
 	$(SIGNOFF) run signoff/rename_stripe.toml -j 4
+	$(SIGNOFF) run signoff/rename_stripe_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_stripe
 	$(MAKE) chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe flat-timing

@@ -123,8 +123,12 @@ Scan
 ====
 
 The stripe has twelve scan chains from ``scan_in[11:0]`` to
-``scan_out[11:0]``, each about 3,700 registers long by the plan's estimate,
-or about 37 us per load at 100 MHz. Shift and capture both run on the four
+``scan_out[11:0]``. Each holds 5,056 to 5,066 registers in the routed layout
+(the row-end registers at both ends and one chain of each tile), about 51 us
+per load at 100 MHz, and passes an even number of inverting scan flops, so
+a chain's output equals its input delayed by its length. The APB registers,
+the synchronizers, the TAP and the phase divider are not scanned. The chain
+order and lengths come from ``make chains-stripe``. Shift and capture both run on the four
 phases, each with a 10 ns period and a quarter period apart. ``scan_in`` is sampled by
 ``scan_phase3`` and ``scan_out`` is launched by ``scan_phase0``.
 

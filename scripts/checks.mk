@@ -7,11 +7,11 @@ CHECK_THREADS := 4
 CHECKS := build/checks
 CHECK_CELL_MODELS := $(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
 
-# inputs, placed today and routed later
+# inputs, the routed layouts unless given
 TILE_CHECK_NETLIST ?= $(TILE_BUILD)/final.v
 TILE_CHECK_LAYOUT ?= $(TILE_BUILD)/final.def
-STRIPE_CHECK_NETLIST ?= $(STRIPE_BUILD)/synth/synth.v
-STRIPE_CHECK_LAYOUT ?= $(STRIPE_BUILD)/3_place.def
+STRIPE_CHECK_NETLIST ?= $(STRIPE_BUILD)/final.v
+STRIPE_CHECK_LAYOUT ?= $(STRIPE_BUILD)/final.def
 SCAN_SIM_NETLIST ?= $(TILE_CHECK_NETLIST)
 SCAN_EXPECT ?=
 X_INPUT ?=
