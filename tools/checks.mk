@@ -6,3 +6,13 @@ CHECK_SIM = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify \
 
 # a layout or timing script in OpenROAD's commands
 CHECK_PNR_RUN = $(PNR) -threads $(CHECK_THREADS) -exit
+
+# The same netlist simulation from a random state of every register, with
+# and without the cell delays of an SDF file a scope.
+# $(call CHECK_START_SIM,file list,top,log,seed)
+CHECK_START_SIM = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify -initreg random:$(4) \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(3) 2>&1
+# $(call CHECK_TIMED_SIM,file list,top,log,seed,scope=SDF ...,violations)
+CHECK_TIMED_SIM = $(SIM) sim -f $(1) --top $(2) --seed 1 -initreg random:$(4) --timescale-override 1ns/1ps -sdf_port_wires \
+	$(foreach file,$(5),-sdf max:$(2).$(file)) -tchk_report $(6) \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(3) 2>&1
