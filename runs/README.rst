@@ -81,6 +81,26 @@ markers. A dash means the stage did not produce the figure.
      - -
      - -
      - `stripe_placement`_
+   * - stripe-scan-place
+     - stripe
+     - placement with stitched chains
+     - 61.5
+     - 0
+     - 6.1
+     - -
+     - -
+     - -
+     - `stripe_scan_stitch`_
+   * - stripe-scan-route
+     - stripe
+     - routing and stream-out
+     - 110.8
+     - 0
+     - 5.5
+     - 0
+     - 0
+     - 3,329
+     - `stripe_scan_stitch`_, `stripe_second_signoff`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -88,6 +108,8 @@ markers. A dash means the stage did not produce the figure.
 .. _stripe_route: stripe_route.rst
 .. _stripe_first_signoff: stripe_first_signoff.rst
 .. _rename_tile_first_signoff: rename_tile_first_signoff.rst
+.. _stripe_scan_stitch: stripe_scan_stitch.rst
+.. _stripe_second_signoff: stripe_second_signoff.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_ and `tile_mutants`_.
