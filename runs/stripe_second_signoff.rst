@@ -90,5 +90,10 @@ The 303 timing-check violations all fall in the first 620 ps, while the
 netlist settles from its random start. The unload shows only what the east
 row-end registers and tile 7 captured, and the FF corner was not run. With
 the rule broken (``SCAN_EN_TESTER=together``, ``scan_en`` changed with
-``scan_in`` and ``tck`` never stopped) the zero-delay run differs from the
-reference in 3,437 bits from the first captured one.
+``scan_in`` and ``tck`` never stopped) the timed run differs from the
+zero-delay reference in 3,437 bits from the first captured one:
+
+.. code-block:: text
+
+   chain 9: before period 5070 scan_out is 1, the reference has 0
+   SCAN_EN FAIL 3437 mismatches, 0 unknown bits, 0 clock errors
