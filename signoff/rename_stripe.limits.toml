@@ -80,3 +80,8 @@ ir_drop_pct = 1.8
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# outline at RTL freeze: 823.08 x 212.02 um die, two rows of four tiles
+[[goal]]
+figure = "die_area_um2"
+max = 174510.0

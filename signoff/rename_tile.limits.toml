@@ -24,3 +24,14 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 10.0
+
+# throughput with the free list at its floor: ops per cycle over every cycle
+# that starts with at least ten tags free (count zero and not allocated)
+[[goal]]
+figure = "bench_ops_per_cycle_ten_free"
+min = 10.0
+
+# outline at RTL freeze: 196.02 x 98.01 um die, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19212.0
