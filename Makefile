@@ -98,6 +98,28 @@ $(TILE_BUILD)/synth/synth.v: $(TILE_BUILD)/stamps/synth
 
 synth: $(TILE_BUILD)/synth/synth.v
 
+# cells of each unit, synthesized on its own as the top, for the plan's
+# breakdown of the tile
+TILE_UNITS := rename_capture rename_compare rename_alias_table rename_read rename_allocate \
+	rename_checkpoint rename_output rename_free_list rename_share_count rename_bus_stage
+UNIT_BUILD := build/units
+$(UNIT_BUILD)/%/synth.v: $(TILE_RTL_ALL) $(TILE_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	SYNTH_TOP=$* SYNTH_FILES='rtl/rename_pkg.sv rtl/$*.sv' SYNTH_LIBRARY_DIRS=rtl SYNTH_SDC=$(TILE_SDC) \
+	  SYNTH_SDC_DIRS=/opt/signoff SYNTH_LIBS='$(SS_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$@ \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: unit-cells
+unit-cells: $(foreach unit,$(TILE_UNITS),$(UNIT_BUILD)/$(unit)/synth.v) $(TILE_BUILD)/synth/synth.v
+	@printf '%-20s %8s %10s\n' unit cells area_um2
+	@for unit in $(TILE_UNITS); do \
+	  awk -v unit=$$unit '$$1 == "cells" { cells = $$2 } $$1 == "area" { area = $$2 } \
+	    END { printf "%-20s %8d %10.1f\n", unit, cells, area }' $(UNIT_BUILD)/$$unit/synth_results.txt; \
+	done
+	@awk '$$1 == "cells" { cells = $$2 } $$1 == "area" { area = $$2 } \
+	  END { printf "%-20s %8d %10.1f\n", "tile (flat)", cells, area }' $(TILE_BUILD)/synth/synth_results.txt
+
 # floorplan, scan flops, power grid, placement and scan chains
 $(TILE_BUILD)/stamps/floorplan: $(TILE_BUILD)/synth/synth.v $(TILE_FLOW)/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(PNR_RUN))
