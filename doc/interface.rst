@@ -479,6 +479,12 @@ its tag. The consumer must release:
 A release of tag 0 is ignored, and so is a release of a tag at or above
 ``NUM_PREGS``.
 
+A tag is free from the edge at which its count reaches 0, or from reset for
+tags 32 to ``NUM_PREGS`` - 1, until the edge at which a group that allocates
+it commits. The list holds at least ten tags in every cycle that starts with
+at least ten free tags, other than the first cycle after a reset, so
+allocation never holds back a group of ten ops in such a cycle.
+
 Recovery
 --------
 
@@ -602,9 +608,10 @@ Requests that meet
      - Outcome
    * - One tag in several release lanes of one cycle
      - Its count drops by the number of lanes at the edge after the transfer.
-       If it reaches 0 the tag returns to the free list, and a group that
-       commits four edges after the transfer can allocate it at the
-       earliest (see the plan, section Allocation). Releases beyond the
+       If it reaches 0 the tag is free from that edge, and a group that
+       commits at the next edge, two edges after the transfer, can allocate
+       it. The tag waits longer only when the list is full (see the plan,
+       section Allocation). Releases beyond the
        count are a protocol error and are ignored, so the count stops at 0,
        and a tag whose count was already 0 is not freed again.
    * - A release and an elimination on one tag, the release taken at the

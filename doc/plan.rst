@@ -226,32 +226,50 @@ and entries 10 to 19 the candidate register. The list and its count come
 straight from registers, so the allocate stage can use them from the start of
 its cycle.
 
-The k-th allocating op of a group (k = 0, 1, ... in slot order) takes list
-entry k. At every edge the list entries n and up move to the front, where n is
-the number of ops that allocate in a committing group and is 0 otherwise, and
-the list is refilled up to 20 entries with the lowest free tags, in ascending
-order, that are not already in it. The picker that finds them has the whole
-cycle. It ranks the free tags from an exact registered count of free tags for
-each segment of 16 tags, so it never waits for the allocate stage. Only the
-last mux level into the list registers depends on n. The candidates taken at
-an edge leave the free vector one edge later, and the picker masks them out
-in the meantime. After a reset the list is empty for one cycle and holds tags
-32 to 51 from the second cycle.
+A tag is free from the edge at which its count reaches 0, or from reset for
+tags 32 to ``NUM_PREGS`` - 1, until the edge at which a group that allocates
+it commits. Tags in the list are free. A tag whose count reaches 0 at an edge
+is said to be released at that edge.
 
-A tag whose count reaches 0 by a release applied at edge r+1 (the release
-transferred at edge r) is registered by the free list at that edge and joins
-the picker's view at edge r+2. It enters the list at edge r+3 if it is among
-the lowest free tags not yet in the list, and it can be allocated by a group
-that commits at edge r+4 at the earliest. In the cycle in which a same-cycle
-picker would have taken it, the next higher free tag can be picked in its
-place.
+The k-th allocating op of a group (k = 0, 1, ... in slot order) takes list
+entry k. At every edge the list is rebuilt in three parts:
+
+#. The entries n and up move to the front, where n is the number of ops that
+   allocate in a committing group and is 0 otherwise.
+#. The tags released at this edge follow, in the order of the lowest release
+   lane that carries each tag. A tag held by several lanes appears once. They
+   go in only as far as the 20 entries allow after the shift by n.
+#. The lowest free tags of the picker's view, in ascending order, fill the
+   remaining entries up to 20.
+
+A released tag that does not fit is registered in the free vector at that
+edge, joins the picker's view one edge later and can be picked from then on.
+A released tag that fits never enters the free vector. A tag released at
+edge e is therefore in the list from e when there is room, and a group that
+commits at edge e+1 can allocate it. When there is no room the list is full
+after e.
+
+The sharing counts find the released tags per release lane, from the
+registered counts and the registered tags of the group that committed at the
+last edge, and compact them in lane order. This starts from registers and is
+ready well before the end of the cycle. The picker also has the whole cycle.
+It ranks the free tags of its view from an exact registered count of free tags
+for each segment of 16 tags, so it never waits for the allocate stage. The
+list, its count and the part of the released tags that goes to the free
+vector are precomputed for every value of n, and only the last mux level into
+their registers depends on n. The candidates taken at an edge leave the free
+vector one edge later, and the picker masks them out in the meantime. After a
+reset the list is empty for one cycle and holds tags 32 to 51 from the second
+cycle. No tag can be released in that first cycle.
 
 A group waits in A while the registered list count is below the number of its
 ops that can allocate (ops with a destination that are not active zero idioms,
-moves included). While 20 tags are free outside the release pipeline the list
-is full at the start of every cycle, which sustains ten allocations per cycle.
-With fewer free tags a group commits in the first cycle in which the list
-holds its allocations, so the only loss is the four-edge release latency.
+moves included). Whenever at least ten tags are free at the start of a cycle,
+other than the first cycle after reset, the list holds at least ten entries,
+so a group of ten allocating ops can commit and ten allocations per cycle are
+sustained. With fewer than ten free tags every free tag is in the list, so a
+group commits in the first cycle in which enough tags are free for its
+allocations.
 
 Allocation sets the tag's count to 1, applied one edge after the commit. The
 tag has already left the free vector when it entered the list.
@@ -268,8 +286,9 @@ high. The tags are registered at the transfer edge and applied one edge
 later, together with the count changes of the group that committed at the
 transfer edge. A tag may appear in several lanes of one cycle, and its count
 then drops by the number of lanes. A release of tag 0 is ignored. A tag whose
-count reaches 0 by a release returns to the free vector at the edge at which
-the release is applied. Releases beyond a tag's count are a protocol error
+count reaches 0 by a release is released at the edge at which the release is
+applied and enters the list or the free vector as described in section
+Allocation. Releases beyond a tag's count are a protocol error
 and are ignored. The count stops at 0, and the tag is freed only when its
 count was above 0 before that edge.
 

@@ -5,7 +5,8 @@ module rename_free_list
   input  logic rst_n,
   input  logic commit,
   input  logic [3:0] alloc_count,
-  input  logic [NUM_PREGS-1:0] freed,
+  input  logic [WIDTH*TAG_BITS-1:0] released_tags,
+  input  logic [3:0] released_count,
   output logic [LIST_ENTRIES*TAG_BITS-1:0] list_tags,
   output logic [4:0] list_count
 );
@@ -143,27 +144,50 @@ module rename_free_list
     end
   end
 
-  // list then candidates
+  // list, released tags, then candidates
   // The picker offers at most WIDTH tags, so in the first cycle after reset
   // the list is filled with constants. No group can allocate in that cycle,
-  // because the list is empty.
+  // because the list is empty, and no tag is released in it.
+  logic [TAG_BITS-1:0] released [WIDTH];
   logic [TAG_BITS-1:0] span [SPAN];
   logic [LIST_ENTRIES:0] count_hot;
+  logic [WIDTH:0] released_hot;
+  logic [SPAN-1:0] candidate_hot;
 
   always_comb begin
+    for (int d = 0; d < WIDTH; d++) begin
+      released[d] = released_tags[d*TAG_BITS +: TAG_BITS];
+    end
     for (int x = 0; x <= LIST_ENTRIES; x++) begin
       count_hot[x] = (x == 0 || filled_q[x-1]) && (x == LIST_ENTRIES || !filled_q[x]);
     end
+    for (int d = 0; d <= WIDTH; d++) begin
+      released_hot[d] = released_count == 4'(d);
+    end
+    for (int p = 0; p < SPAN; p++) begin
+      candidate_hot[p] = 1'b0;
+      for (int d = 0; d <= WIDTH; d++) begin
+        if (p >= d && p - d <= LIST_ENTRIES) begin
+          candidate_hot[p] = candidate_hot[p] | (count_hot[p-d] & released_hot[d]);
+        end
+      end
+    end
   end
 
+  // Released tags past the count are 0, so they need no mask here.
   always_comb begin
     for (int p = 0; p < SPAN; p++) begin
       span[p] = '0;
       if (p < LIST_ENTRIES && filled_q[p]) begin
         span[p] = list_q[p];
       end
+      for (int d = 0; d < WIDTH; d++) begin
+        if (p >= d && p - d <= LIST_ENTRIES && count_hot[p-d]) begin
+          span[p] = span[p] | released[d];
+        end
+      end
       for (int c = 0; c < WIDTH; c++) begin
-        if (p >= c && p - c <= LIST_ENTRIES && count_hot[p-c]) begin
+        if (p >= c && candidate_hot[p-c]) begin
           span[p] = span[p] | candidate[c];
         end
       end
@@ -174,11 +198,15 @@ module rename_free_list
   end
 
   // outcome for each commit count
+  // room is the number of entries free after the shift. The released tags
+  // take it first and the candidates the rest. A released tag past the room
+  // goes to freed_q instead.
   logic [TAG_BITS-1:0] last_candidate;
   logic [3:0] option_taken [CHOICES];
   logic [TAG_BITS-1:0] option_last [CHOICES];
   logic [4:0] option_count [CHOICES];
   logic [LIST_ENTRIES-1:0] option_filled [CHOICES];
+  logic [WIDTH-1:0] option_kept [CHOICES];
 
   always_comb begin
     last_candidate = '0;
@@ -188,10 +216,12 @@ module rename_free_list
       end
     end
     for (int m = 0; m < CHOICES; m++) begin
+      logic [5:0] room;
       logic [5:0] reach;
       logic [5:0] held;
-      reach = 6'(LIST_ENTRIES + m) - 6'(count_q);
-      held = 6'(count_q) + 6'(candidate_count) - 6'(m);
+      room = 6'(LIST_ENTRIES + m) - 6'(count_q);
+      reach = room > 6'(released_count) ? room - 6'(released_count) : '0;
+      held = 6'(count_q) + 6'(released_count) + 6'(candidate_count) - 6'(m);
       option_count[m] = held > 6'(LIST_ENTRIES) ? 5'(LIST_ENTRIES) : held[4:0];
       if (reach < 6'(candidate_count)) begin
         option_taken[m] = reach[3:0];
@@ -200,6 +230,9 @@ module rename_free_list
       else begin
         option_taken[m] = candidate_count;
         option_last[m] = last_candidate;
+      end
+      for (int d = 0; d < WIDTH; d++) begin
+        option_kept[m][d] = 6'(d) >= room && 4'(d) < released_count;
       end
     end
     if (start_q) begin
@@ -214,21 +247,45 @@ module rename_free_list
     end
   end
 
+  // released tags, decoded for freed_q
+  logic [SEGMENT_TAGS-1:0] released_low [WIDTH];
+  logic [NUM_SEGMENTS-1:0] released_segment [WIDTH];
+
+  always_comb begin
+    for (int d = 0; d < WIDTH; d++) begin
+      for (int l = 0; l < SEGMENT_TAGS; l++) begin
+        released_low[d][l] = released[d][POSITION_BITS-1:0] == POSITION_BITS'(l);
+      end
+      for (int h = 0; h < NUM_SEGMENTS; h++) begin
+        released_segment[d][h] = released[d][TAG_BITS-1:POSITION_BITS] == SEGMENT_BITS'(h);
+      end
+    end
+  end
+
   // late select
   // commit and alloc_count arrive late, so they only pick one of the
-  // precomputed outcomes. Each list entry decodes them on its own, and the
-  // copies are kept, to avoid one select net with some 180 loads.
+  // precomputed outcomes. Each list entry and each segment of freed_q decodes
+  // them on its own, and the copies are kept, to avoid one select net with
+  // some 340 loads.
   (* keep *) logic [CHOICES-1:0] choice [LIST_ENTRIES+1];
+  (* keep *) logic [CHOICES-1:0] segment_choice [NUM_SEGMENTS];
   logic [TAG_BITS-1:0] list_next [LIST_ENTRIES];
   logic [4:0] count_next;
   logic [LIST_ENTRIES-1:0] filled_next;
   logic [3:0] taken_next;
   logic [TAG_BITS-1:0] last_next;
+  logic [WIDTH-1:0] kept [NUM_SEGMENTS];
+  logic [NUM_PREGS-1:0] freed_next;
 
   always_comb begin
     for (int j = 0; j <= LIST_ENTRIES; j++) begin
       for (int m = 0; m < CHOICES; m++) begin
         choice[j][m] = commit ? alloc_count == 4'(m) : m == 0;
+      end
+    end
+    for (int s = 0; s < NUM_SEGMENTS; s++) begin
+      for (int m = 0; m < CHOICES; m++) begin
+        segment_choice[s][m] = commit ? alloc_count == 4'(m) : m == 0;
       end
     end
     for (int j = 0; j < LIST_ENTRIES; j++) begin
@@ -249,6 +306,20 @@ module rename_free_list
         count_next = count_next | option_count[m];
         taken_next = taken_next | option_taken[m];
         last_next = last_next | option_last[m];
+      end
+    end
+    for (int s = 0; s < NUM_SEGMENTS; s++) begin
+      kept[s] = '0;
+      for (int m = 0; m < CHOICES; m++) begin
+        if (segment_choice[s][m]) begin
+          kept[s] = kept[s] | option_kept[m];
+        end
+      end
+      for (int p = 0; p < SEGMENT_TAGS; p++) begin
+        freed_next[s*SEGMENT_TAGS + p] = 1'b0;
+        for (int d = 0; d < WIDTH; d++) begin
+          freed_next[s*SEGMENT_TAGS + p] = freed_next[s*SEGMENT_TAGS + p] | (kept[s][d] & released_segment[d][s] & released_low[d][p]);
+        end
       end
     end
   end
@@ -280,7 +351,7 @@ module rename_free_list
         sum_q[s] <= rank[s] + TAG_BITS'(join_rank[s]);
         join_rank_q[s] <= join_rank[s];
       end
-      freed_q <= freed;
+      freed_q <= freed_next;
       join_q <= freed_q;
       taken_q <= taken_next;
       last_q <= last_next;
@@ -310,9 +381,44 @@ module rename_free_list
   bit reset_seen = 1'b0;
   always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
 
+  logic [NUM_PREGS-1:0] freed;
+  logic [NUM_PREGS-1:0] listed;
+  logic [NUM_PREGS-1:0] fitted;
+  logic distinct;
+
+  always_comb begin
+    freed = '0;
+    fitted = '0;
+    for (int d = 0; d < WIDTH; d++) begin
+      if (4'(d) < released_count) begin
+        freed[released[d]] = 1'b1;
+        if (!freed_next[released[d]]) begin
+          fitted[released[d]] = 1'b1;
+        end
+      end
+    end
+    listed = '0;
+    distinct = 1'b1;
+    for (int j = 0; j < LIST_ENTRIES; j++) begin
+      if (5'(j) < count_q) begin
+        distinct = distinct && !listed[list_q[j]] && list_q[j] != '0 && 32'(list_q[j]) < NUM_PREGS;
+        listed[list_q[j]] = 1'b1;
+      end
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $countones(freed) <= WIDTH);
+
+  // the list against the rest of the free tags
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) released_count <= 4'(WIDTH) && $countones(freed) == 32'(released_count));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start_q |-> released_count == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) distinct && filled_q == LIST_ENTRIES'((1 << count_q) - 1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (listed & (view | freed_q | join_q | freed)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (freed_next & ~freed) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) freed_next != '0 |-> count_next == 5'(LIST_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) fitted != '0 |=> (listed & $past(fitted)) == $past(fitted));
 
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));

@@ -11,7 +11,8 @@ module rename_share_count
   input  logic [WIDTH*TAG_BITS-1:0] rel_tag,
   output logic rel_ready,
   output logic [NUM_PREGS*COUNT_BITS-1:0] counts,
-  output logic [NUM_PREGS-1:0] freed
+  output logic [WIDTH*TAG_BITS-1:0] released_tags,
+  output logic [3:0] released_count
 );
 
   logic commit_q;
@@ -56,6 +57,8 @@ module rename_share_count
   logic [COUNT_BITS-1:0] released [NUM_PREGS];
   logic [COUNT_BITS:0] held [NUM_PREGS];
   logic [COUNT_BITS-1:0] count_next [NUM_PREGS];
+  logic [NUM_SEGMENTS-1:0] release_segment [WIDTH];
+  logic [WIDTH-1:0] lane_frees;
 
   assign rel_ready = ready_q & rst_n;
 
@@ -97,6 +100,7 @@ module rename_share_count
         release_low[i][l] = release_tag_q[i*TAG_BITS +: 4] == 4'(l);
       end
       for (int h = 0; h < NUM_SEGMENTS; h++) begin
+        release_segment[i][h] = release_tag_q[i*TAG_BITS+4 +: TAG_BITS-4] == (TAG_BITS-4)'(h);
         for (int b = 0; b < COUNT_BITS; b++) begin
           op_high[b][i][h] = op_lanes[i][b] && op_tag_q[i*TAG_BITS+4 +: TAG_BITS-4] == (TAG_BITS-4)'(h);
           release_high[b][i][h] = release_lanes[i][b] && release_tag_q[i*TAG_BITS+4 +: TAG_BITS-4] == (TAG_BITS-4)'(h);
@@ -121,16 +125,57 @@ module rename_share_count
   // count update
   // An allocated tag has count 0 (checked below), so allocation adds 1 like an
   // elimination. Tag 0 is never counted. A release past zero is a protocol
-  // error: the count stops at zero and only the release that reached zero
-  // frees the tag.
+  // error: the count stops at zero.
   always_comb begin
     for (int t = 0; t < NUM_PREGS; t++) begin
       held[t] = 3'(count_q[t]) + 3'(added[t]);
       count_next[t] = held[t] > 3'(released[t]) ? COUNT_BITS'(held[t] - 3'(released[t])) : '0;
-      freed[t] = held[t] != '0 && 3'(released[t]) >= held[t];
     end
     count_next[0] = '0;
-    freed[0] = 1'b0;
+  end
+
+  // release lanes that free their tag
+  // Each lane that carries the lowest copy of its tag reads that tag's count
+  // and the group's additions to it directly, so the released tags do not
+  // wait for the per-tag update above. Only the release that reaches zero
+  // frees the tag.
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      logic [TAG_BITS-1:0] tag;
+      logic [COUNT_BITS-1:0] count;
+      logic [COUNT_BITS-1:0] lane_added;
+      logic [COUNT_BITS:0] lane_held;
+      tag = release_tag_q[i*TAG_BITS +: TAG_BITS];
+      count = '0;
+      for (int t = 1; t < NUM_PREGS; t++) begin
+        if (release_segment[i][t/SEGMENT_TAGS] && release_low[i][t%SEGMENT_TAGS]) begin
+          count = count | count_q[t];
+        end
+      end
+      lane_added = '0;
+      for (int j = 0; j < WIDTH; j++) begin
+        if (op_tag_q[j*TAG_BITS +: TAG_BITS] == tag) begin
+          lane_added = lane_added | op_lanes[j];
+        end
+      end
+      lane_held = 3'(count) + 3'(lane_added);
+      lane_frees[i] = release_lanes[i] != '0 && tag != '0 && lane_held != '0 && 3'(release_lanes[i]) >= lane_held;
+    end
+  end
+
+  // released tags in lane order
+  always_comb begin
+    released_tags = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      logic [3:0] rank;
+      rank = 4'($countones(lane_frees & WIDTH'((1 << i) - 1)));
+      for (int d = 0; d <= i; d++) begin
+        if (lane_frees[i] && rank == 4'(d)) begin
+          released_tags[d*TAG_BITS +: TAG_BITS] = released_tags[d*TAG_BITS +: TAG_BITS] | release_tag_q[i*TAG_BITS +: TAG_BITS];
+        end
+      end
+    end
+    released_count = 4'($countones(lane_frees));
   end
 
   always_ff @(posedge clk) begin
@@ -159,6 +204,43 @@ module rename_share_count
 
   logic [NUM_PREGS-1:0] allocated;
   logic [3:0] group_lanes [NUM_PREGS];
+  logic [NUM_PREGS-1:0] freed;
+  logic [NUM_PREGS-1:0] listed;
+  logic [WIDTH-1:0] lane_check;
+  logic ordered;
+
+  function automatic int first_lane(input logic [TAG_BITS-1:0] tag);
+    for (int i = 0; i < WIDTH; i++) begin
+      if (release_q[i] && release_tag_q[i*TAG_BITS +: TAG_BITS] == tag) return i;
+    end
+    return WIDTH;
+  endfunction
+
+  // the released tags against a per-tag reference
+  always_comb begin
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      freed[t] = t != 0 && held[t] != '0 && 3'(released[t]) >= held[t];
+    end
+    listed = '0;
+    for (int d = 0; d < WIDTH; d++) begin
+      if (d < int'(released_count)) begin
+        listed[released_tags[d*TAG_BITS +: TAG_BITS]] = 1'b1;
+      end
+    end
+    ordered = 1'b1;
+    for (int d = 1; d < WIDTH; d++) begin
+      if (d < int'(released_count)) begin
+        ordered = ordered && first_lane(released_tags[(d-1)*TAG_BITS +: TAG_BITS]) < first_lane(released_tags[d*TAG_BITS +: TAG_BITS]);
+      end
+    end
+    for (int i = 0; i < WIDTH; i++) begin
+      lane_check[i] = release_lanes[i] != '0 && int'(release_tag_q[i*TAG_BITS +: TAG_BITS]) < NUM_PREGS && freed[int'(release_tag_q[i*TAG_BITS +: TAG_BITS]) % NUM_PREGS];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) lane_frees == lane_check);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) listed == freed && 32'(released_count) == $countones(freed));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ordered);
 
   always_comb begin
     for (int t = 0; t < NUM_PREGS; t++) begin

@@ -171,7 +171,8 @@ module rename_tile
   logic [NUM_PREGS*COUNT_BITS-1:0] counts;
   // verilator lint_on UNUSEDSIGNAL
   logic [NUM_PREGS-1:0] count_high;
-  logic [NUM_PREGS-1:0] freed;
+  logic [WIDTH*TAG_BITS-1:0] released_tags;
+  logic [3:0] released_count;
   logic [LIST_ENTRIES*TAG_BITS-1:0] list_tags;
   logic [4:0] list_count;
 
@@ -186,7 +187,8 @@ module rename_tile
     .rel_tag(rel_tag),
     .rel_ready(rel_ready),
     .counts(counts),
-    .freed(freed)
+    .released_tags(released_tags),
+    .released_count(released_count)
   );
 
   always_comb begin
@@ -200,7 +202,8 @@ module rename_tile
     .rst_n(rst_n),
     .commit(commit),
     .alloc_count(alloc_count),
-    .freed(freed),
+    .released_tags(released_tags),
+    .released_count(released_count),
     .list_tags(list_tags),
     .list_count(list_count)
   );
@@ -402,5 +405,40 @@ module rename_tile
       .q(scan_out[j])
     );
   end
+
+  // checks
+`ifndef SYNTHESIS
+  // the checks wait for a first reset, because from a random start the
+  // stripe's reset synchronizer can hold rst_n high for the first edges.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
+
+  // A tag is free while its count is 0 and no committed group has taken it.
+  // Every free tag is in exactly one of the list, the picker's view and
+  // freed_q, and at least ten free tags mean at least ten list entries.
+  logic [NUM_PREGS-1:0] free_tags;
+  logic [NUM_PREGS-1:0] listed;
+  logic [NUM_PREGS-1:0] viewed;
+  logic [NUM_PREGS-1:0] waiting;
+  logic [NUM_PREGS-1:0] overlap;
+
+  always_comb begin
+    listed = '0;
+    for (int j = 0; j < LIST_ENTRIES; j++) begin
+      if (5'(j) < list_count) begin
+        listed[list_tags[j*TAG_BITS +: TAG_BITS]] = 1'b1;
+      end
+    end
+    viewed = u_free_list.view;
+    waiting = u_free_list.freed_q;
+    for (int t = 0; t < NUM_PREGS; t++) begin
+      free_tags[t] = t != 0 && counts[t*COUNT_BITS +: COUNT_BITS] == '0 && !u_share_count.allocated[t];
+    end
+    overlap = (listed & viewed) | (listed & waiting) | (viewed & waiting);
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || u_free_list.start_q) overlap == '0 && free_tags == (listed | viewed | waiting));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || u_free_list.start_q) $countones(free_tags) >= WIDTH |-> list_count >= 5'(WIDTH));
+`endif
 
 endmodule
