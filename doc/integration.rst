@@ -4,133 +4,738 @@ Integration notes
 
 ``rename_stripe`` is delivered to the chiplet as one hard block that sits on
 the interconnect spine. It holds the rename tiles of all eight cores, the
-spine bus stages of both rows, an APB slave for configuration, a TAP and the
-scan clock generator. Every figure below that depends on the outline is a
-plan estimate until the first placement of both levels, and the abstract
-delivered with the block is the reference.
+spine bus stages of both rows, an APB slave for configuration, the reset
+synchronizers, a TAP and the scan clock generator. Both levels are routed and
+signed off. Unless a table names another run, the figures below are those of
+the routed stripe of run stripe-scan-route and of the whole sign-off runs of
+both levels, recorded in the run record Stripe second sign-off runs. The
+abstract delivered with the block is the reference for every shape.
 
-Placement
-=========
+Outline and placement
+=====================
 
-The stripe is about 567 x 148 um. It is placed across the spine with its
-long side east-west, so that row 0 (tiles 0 to 3) faces the four cores to
-the north and row 1 (tiles 4 to 7) faces the four cores to the south. Row 1
-is already mirrored inside the stripe, so every tile's north edge faces its
-core and its south edge faces the spine channel. The stripe itself is placed
-unrotated. Mirroring it about the x axis is allowed and swaps the rows, in
-which case the chiplet maps the cores to tile numbers to match. Any rotation
-would turn the bus around and is not allowed.
+The die is 823.08 x 212.02 um (174,509 um\ :sup:`2`), with its rows 0.27 um
+inside it on every side. The tiles are 196.02 x 98.01 um and lie in two rows
+of four, 201.024 um apart. The plain channels between the tiles of a row are
+5.0 um wide, the spine channel between the rows 9.96 um high, and the
+row-end regions 11.95 um (west) and 12.04 um (east) wide.
 
-The north ports of each tile come out on the stripe's north or south edge
-directly over the tile's own pin group, 645 pins a tile, on M3 and M5. The
-decoded-op, recovery and release pins lie over the west half of each tile
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Row, column
+     - Origin (um)
+     - Orientation
+   * - ``u_tile0`` to ``u_tile3``
+     - 0, 0 to 3
+     - x 11.952, 212.976, 414.000, 615.024, y 110.976
+     - N
+   * - ``u_tile4`` to ``u_tile7``
+     - 1, 0 to 3
+     - x as row 0, y 3.006
+     - FS
+
+The stripe is placed across the spine with its long side east-west, so that
+row 0 (tiles 0 to 3) faces the four cores to the north and row 1 (tiles 4 to
+7) faces the four cores to the south. Row 1 is mirrored inside the stripe, so
+every tile's north edge faces its core and its south edge faces the spine
+channel. The stripe itself is placed unrotated. Mirroring it about the x axis
+is allowed and swaps the rows, in which case the chiplet maps the cores to
+tile numbers to match. Any rotation would turn the bus around and is not
+allowed.
+
+The stripe routes signals on M2 to M7 and its supply straps on M7 to M9. The
+chiplet routes nothing over it and lands its bumps on the M9 straps.
+
+Pins
+----
+
+The pin map of the final layout, with every group's layer and span along its
+edge, is given in `Stripe pins <stripe_pins.rst>`_, which ``make pin-map``
+writes from the stripe's final DEF. The edges carry these pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Groups
+   * - north
+     - 2,580
+     - M3, M5
+     - ``tile0_*`` to ``tile3_*``, 645 each
+   * - south
+     - 2,580
+     - M3, M5
+     - ``tile4_*`` to ``tile7_*``, 645 each
+   * - west
+     - 1,175
+     - M4, M6
+     - ``row0_bus_in_*`` and ``row1_bus_in_*``, 529 each, and 117 clock,
+       reset, APB, TAP and scan pins between y 102.34 and 109.66 um
+   * - east
+     - 1,058
+     - M4, M6
+     - ``row0_bus_out_*`` and ``row1_bus_out_*``, 529 each
+
+Each ``tile<N>_`` pin lies on the die edge straight out from the tile pin
+that it serves, on the same layer, and alternates between M3 and M5. Along
+each tile the decoded-op, recovery and release pins lie over the west half
 and the renamed-op pins over the east half. The core's rename-facing
-registers should sit close to these pins, because the stripe budgets below
-leave the core side only the rest of the period.
+registers should sit close to these pins, because the budgets below leave
+the core side only its share of the period.
 
-Each row's bus enters on the west edge and leaves on the east edge, on M4 and
-M6, at the heights of the tiles' own bus pins. The APB, clock, reset and test
-pins lie on the west edge around the spine channel.
-
-The stripe uses M1 to M7 for signals and M8 and M9 for power. The chiplet
-routes nothing over it.
-
-Power
-=====
-
-The stripe's grid has M7 vertical straps landing on the tiles' M6 straps, M8
-horizontal straps and M9 vertical straps. The chiplet's VDD and VSS bumps lie
-in a checkerboard at 50 um pitch over the whole die, which gives the stripe
-about 33 bump sites in three rows. M9 runs in VDD and VSS pairs under each
-bump column, and each pad lands on the strap of its own net. The chiplet
-places the stripe so that its bump columns fall on these pairs, at the offset
-given with the abstract.
-
-The stripe's static IR drop is 1.8% from the bumps to the tile pins and the
-tile's 0.6% from its pins to its cells, at the measured peak. Together they
-are the 3% limit at 1.25 times the peak (the plan, section Power and IR
-drop). The analysis takes the bumps as ideal sources at nominal supply, so
-the package and bump drop are the chiplet's.
+Each row's bus pins sit at the heights of the end tiles' own bus pins, so a
+word crosses from the interconnect straight into the row-end registers. Row
+0's bus lies between y 129.9 and 191.4 um and row 1's between y 20.6 and
+82.1 um, on both edges.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
 
    * - Clock
-     - Frequency
-     - Source and use
+     - Pin (west edge)
+     - Period
+     - Modes
+     - Drives
    * - ``core_clk``
-     - 850 MHz
-     - The chiplet's core clock. All eight tiles and the cores' rename
-       interfaces run on it, so the eight cores share one core clock domain
-       at this boundary.
+     - M4, y 103.212 um
+     - 1.176 ns (850 MHz)
+     - func
+     - tiles, row-end registers, reset and configuration synchronizers
    * - ``apb_clk``
-     - 100 MHz
-     - The chiplet's APB clock, asynchronous to ``core_clk``.
+     - M6, y 102.480 um
+     - 10 ns
+     - func
+     - APB slave and configuration registers
    * - ``tck``
-     - 400 MHz in test
-     - The test clock pin. It drives the TAP in every mode and the scan
-       phases in test mode. In func it may run for the TAP or stay low.
+     - M4, y 107.340 um
+     - 2.5 ns
+     - all
+     - TAP, ``test_mode`` synchronizer, phase divider
+   * - ``scan_phase0`` to ``scan_phase3``
+     - made inside from ``tck``
+     - 10 ns
+     - shift, capture
+     - every scanned register, by column
 
-The four scan phases are made inside the stripe from ``tck`` and are not
-brought out. The stripe's tree holds the tile registers within -55 to +45 ps
-of its own mean. The chiplet's core-side registers on the rename interfaces
-must be clocked from the same ``core_clk`` distribution, with their arrival
-counted against that mean.
+``apb_clk`` is asynchronous to ``core_clk``. ``tck`` may run in func for the
+TAP or stay low. In the test modes the tester holds ``core_clk`` and
+``apb_clk`` low and each column's clock mux passes its phase. The four phases
+are not brought out.
+
+Every tile and the chiplet's core-side registers of the rename interfaces
+share one ``core_clk`` domain at this boundary. The chiplet must clock those
+registers from the same distribution as the ``core_clk`` pin, with their
+arrival counted against the mean arrival of the stripe's own registers,
+which follows the edge at the pin by the insertion of the table below.
+
+Insertion and skew
+------------------
+
+Insertion is the clock arrival at a register's clock pin after the edge at
+the stripe's clock pin, midway between early and late. Skew is the spread
+over the group, and the tile offset is the mean of a tile's registers less
+the mean of the stripe's own registers on that clock. The stripe's tree must
+hold every tile within -55 to +45 ps of that mean (the plan, section Port
+budgets).
+
+.. note::
+
+   The figures of this table are those of the present routed stripe, run
+   stripe-scan-route, measured flat by ``make clock-figures`` with both
+   levels' sign-off parasitics. The stripe's clock distribution is being
+   redesigned, and the table must be filled in again from the final run
+   before the block is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and registers
+     - Registers
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Insertion FF (ps)
+     - Skew FF (ps)
+   * - ``core_clk``, stripe's own
+     - 2,152
+     - 564.0
+     - 22.4
+     - 377.0
+     - 14.5
+   * - ``core_clk``, each tile
+     - 7,330 a tile
+     - 562.6 to 577.2
+     - 18.3
+     - 371.8 to 386.9
+     - 14.0
+   * - ``core_clk``, all
+     - 60,792
+     - 547.5 to 588.6
+     - 41.1
+     - 366.7 to 395.8
+     - 29.1
+   * - ``core_clk``, tile offset
+     -
+     - -1.4 to +13.1
+     -
+     - -5.2 to +9.9
+     -
+   * - ``apb_clk``
+     - 83
+     - 369.2
+     - 8.0
+     - 253.2
+     - 8.0
+   * - ``tck``
+     - 47
+     - 206.5
+     - 0.5
+     - 132.7
+     - 0.8
+   * - ``scan_phase0``, east row ends
+     - 1,058
+     - 954.6
+     - 8.1
+     - 538.5
+     - 5.1
+   * - ``scan_phase0``, tiles 3 and 7
+     - 14,660
+     - 956.0
+     - 18.3
+     - 533.7
+     - 14.0
+   * - ``scan_phase1``, tiles 2 and 6
+     - 14,660
+     - 788.9
+     - 18.6
+     - 452.6
+     - 14.2
+   * - ``scan_phase2``, tiles 1 and 5
+     - 14,660
+     - 568.7
+     - 18.8
+     - 339.6
+     - 14.4
+   * - ``scan_phase3``, west row ends, channel and APB registers
+     - 1,177
+     - 769.7
+     - 240.1
+     - 442.7
+     - 117.0
+   * - ``scan_phase3``, tiles 0 and 4
+     - 14,660
+     - 788.7
+     - 18.3
+     - 449.2
+     - 14.0
+
+The stripe's own means agree with those of the sign-off run within 0.4 ps
+(563.6 ps for ``core_clk`` at SS, 376.6 ps at FF), which counts the same
+registers without the tiles. A phase's insertion counts from the edge at the
+``tck`` pin that makes it, so it includes the divider. The twelve lockup latches of each tile and the registers of the phase
+divider are not counted. The spread of phase 3 over the stripe's own
+registers is that of the APB registers, whose clock mux of their own
+delivers the phase about 220 ps before the channel and row-end registers,
+within the 500 ps that the sign-off allows a test clock's port registers.
+
+Port budgets
+============
+
+A budget is the input or output delay that a port is constrained with,
+counted from the mean clock arrival of the stripe's own registers on the
+reference clock (the insertion of section Clocks). The chiplet's side of a
+path has the budget itself and the stripe the rest of the period. A core
+register that drives ``tile<N>_dec_*`` must settle the pin within 530 ps of
+the mean, and one that takes ``tile<N>_ren_*`` has 590 ps from the mean for
+its wire and setup. A core register whose clock arrives d ps after the mean
+therefore loses d ps on an input to the stripe and gains d ps on an output.
+The minimum of every interface port is 0 ps, so the core side may change an
+input at the mean edge and must not need an output held past it.
+
+Functional mode
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Reference
+     - Max (ps)
+     - Min (ps)
+   * - ``tile<N>_dec_*``
+     - in, out
+     - ``core_clk``
+     - 530
+     - 0
+   * - ``tile<N>_ren_*``
+     - in, out
+     - ``core_clk``
+     - 590
+     - 0
+   * - ``tile<N>_rel_*``, ``tile<N>_br_*``
+     - in, out
+     - ``core_clk``
+     - 470
+     - 0
+   * - ``row<R>_bus_in_*``
+     - in
+     - ``core_clk``
+     - 420
+     - 0
+   * - ``row<R>_bus_out_*``
+     - out
+     - ``core_clk``
+     - 420
+     - 0
+   * - ``apb_p*``
+     - in, out
+     - ``apb_clk``
+     - 5,000
+     - 0
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``, falling edge
+     - 500
+     - 0
+   * - ``tdo``
+     - out
+     - ``tck``
+     - 500
+     - 0
+   * - ``scan_in``
+     - in
+     - ``core_clk``
+     - 588
+     - 588
+   * - ``scan_out``
+     - out
+     - ``core_clk``
+     - 0
+     - 0
+   * - ``core_rst_n``, ``bus_rst_n``, ``apb_rst_n``, ``trst_n``
+     - in
+     - none
+     - 1,176 inside
+     -
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static, 0
+     -
+     -
+
+The scan ports carry nothing in func. They keep a hold check only, as a hop
+from a lockup latch that changes half a period after the edge. The resets
+are asynchronous, so each is bounded only by one ``core_clk`` period from
+the pin to its first register and has no hold check. The tester drives
+``tms`` and ``tdi`` from the falling edge of ``tck`` and samples ``tdo`` on
+the rising edge.
+
+Shift and capture
+-----------------
+
+In both test modes each input changes after the falling edge of the phase
+that clocks its first register and settles within 2.5 ns, a quarter period.
+Each output is stable 1 ns before the falling edge of its phase, where the
+tester samples it. ``tms``, ``tdi`` and ``tdo`` keep their functional
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference (falling edge)
+     - Input max (ps)
+     - Output max (ps)
+   * - ``tile0_*``, ``tile4_*``
+     - ``scan_phase3``
+     - 2,500
+     - 1,000
+   * - ``tile1_*``, ``tile5_*``
+     - ``scan_phase2``
+     - 2,500
+     - 1,000
+   * - ``tile2_*``, ``tile6_*``
+     - ``scan_phase1``
+     - 2,500
+     - 1,000
+   * - ``tile3_*``, ``tile7_*``
+     - ``scan_phase0``
+     - 2,500
+     - 1,000
+   * - ``row<R>_bus_in_*``, APB inputs, ``scan_in``
+     - ``scan_phase3``
+     - 2,500
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``scan_phase3``
+     -
+     - 1,000
+   * - ``row<R>_bus_out_*``, ``scan_out``
+     - ``scan_phase0``
+     -
+     - 1,000
+
+Phases 1 and 2 clock no register of the stripe's own, so the budgets of
+columns 1 and 2 count from the phase's edge where the divider makes it. The
+tile registers see that edge about 0.5 ns later at SS, which leaves 2.0 ns
+of the input window and holds an output 0.5 ns past the edge. The sign-off
+judges those ports by these figures.
+
+Budgets inside the stripe
+-------------------------
+
+The tiles are hardened with budgets that assume a buffer at each stripe port
+(about 45 ps inward and 75 ps outward at SS with derate), tile register
+clocks within -55 to +45 ps of the stripe's mean and no stripe register
+between a tile's north pins and the stripe's pins. The allowances this
+takes, +100 ps on the tile's inputs and +120 ps on its outputs, are derived
+in the plan, section Port budgets. A different port buffer or a wider clock
+window must be traded against them. Flat timing of the whole stripe with
+both levels' sign-off parasitics meets these budgets in every mode at SS
+and FF, with setup +29.2 ps in func at SS and hold +6.7 ps at FF (``make
+flat-timing``, the run record Stripe second sign-off runs).
+
+Power
+=====
+
+Supply hookup
+-------------
+
+The stripe's DEF has no supply pins. VDD and VSS are fed from the chiplet's
+bumps through a grid of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - bumps
+     -
+     - 16 (pad)
+     - 50
+     - 68 bumps, 17 columns by 4 rows, VDD and VSS in a checkerboard
+   * - M9
+     - vertical
+     - 1.6
+     - 5.6 a net, the nets 2.8 apart
+     - takes the bump current, each pad on the straps of its own net
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.6 a net, the nets 2.8 apart
+     - spreads it along the die
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4 a net, the nets 2.7 apart
+     - lands on the tiles' M6 straps and the stripe's rails
+   * - M6 (tile pins)
+     - horizontal
+     - 0.288
+     - 5.4, 18 VDD and 18 VSS a tile
+     - the tile's supply pins, from x 2.16 to 193.86 um of the tile
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - cell rows
+     - rails of the stripe's own cells
+
+The bump centres lie at x = 11.54 + 50 i um (i = 0 to 16) and
+y = 31.01 + 50 j um (j = 0 to 3) from the stripe's origin, and the chiplet
+places the stripe with its bump grid on these centres. The rows are
+symmetric about the stripe's middle, so a stripe mirrored about the x axis
+keeps the centres. Every pad covers two or three M9 straps of each net and
+lands on those of its own net. The analysis below takes the bump at i + j
+even as VDD, so the south-west bump is VDD, and feeds each strap under a pad
+at five points 4 um apart, 440 points a net. A chiplet whose checkerboard
+has the other parity at this place, as a mirrored stripe has, gives the same
+pattern shifted by one bump, which the analysis has not covered.
+
+IR drop
+-------
+
+The limit is 3% static drop on each rail at 1.25 times the peak power, in
+the functional mode and in scan shift. Each level is analysed with ideal
+supplies at its own inputs. The tile's drop runs from its M6 pins to its
+cells, and the stripe's from the bump feed points to the tile pins, with
+each tile counted at the power of its own functional run. Static drop
+scales linearly with current, so each level's drop at 1.25 times its peak
+is 1.25 times its figure, and the combined drop is the sum of both levels'
+worst figures. The sum is an upper
+bound, since the two worst points need not lie in one tile. The package and
+bump drop are the chiplet's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, rail
+     - Tile (%)
+     - Stripe (%)
+     - Sum at peak (%)
+     - At 1.25 x peak (%)
+     - Limit (%)
+   * - func, VDD
+     - 0.315
+     - 1.519
+     - 1.834
+     - 2.29
+     - 3
+   * - func, VSS
+     - 0.306
+     - 1.534
+     - 1.840
+     - 2.30
+     - 3
+   * - shift, VDD
+     - 0.040
+     - 1.509
+     - 1.549
+     - 1.94
+     - 3
+   * - shift, VSS
+     - 0.039
+     - 1.527
+     - 1.566
+     - 1.96
+     - 3
+
+The functional figures come from the tile's whole sign-off run, at the
+workload's 36.26 mW a tile, and the stripe's, at 306.5 mW in all. The
+scan-shift figures come from the scan-shift power configuration of each
+level, run on the same layouts with the power and IR checks alone. All
+four runs are recorded in the run record Stripe second sign-off runs. There
+the tile draws 5.13 mW with every flop toggling on about half of the
+cycles, and the stripe 291.1 mW with a 50% toggle stream in every chain
+while each tile still counts at its functional 36.26 mW, which bounds the
+stripe's share. The worst stripe points lie at the tile pins of tile 0
+(VDD, 10.6 mV) and tile 6 (VSS, 10.7 mV) at a nominal 0.7 V. The split
+held by the sign-off is 0.6% for the tile and 1.8% for the stripe, 2.4% in
+all at the measured peak.
 
 Resets
 ======
 
 The four resets are independent, and each may be asserted and released
-alone. At power-up all four are asserted with the clocks running.
+alone. At power-up all four are asserted with their clocks running, and the
+order of release is free.
 
-* ``core_rst_n`` is held low for at least four ``core_clk`` cycles. The
-  core's decode, retire and branch units share the pin, and they must
-  synchronize it with the same two ``core_clk`` registers, so that both sides
-  of each tile interface enter and leave reset at the same edge.
-* ``bus_rst_n`` is held low for at least four ``core_clk`` cycles. It belongs
-  to the interconnect, and a core reset does not touch the bus.
-* ``apb_rst_n`` is held low for at least two ``apb_clk`` cycles, and
-  ``apb_clk`` must run during it.
-* ``trst_n`` may be released at any time. A chiplet that has no TAP chain may
-  tie it low.
+.. list-table::
+   :header-rows: 1
 
-The order of release is free. A core reset alone renames nothing for two
-cycles after the pin is first sampled high and then accepts traffic. The
-tiles treat elimination and zero idioms as enabled for the first two cycles
-after a core reset, whatever the APB registers hold. The cycle-exact
-behaviour of every port is in the interface document, section Resets.
+   * - Pin
+     - Domain
+     - Assertion
+     - Synchronizer
+     - Resets
+   * - ``core_rst_n``
+     - ``core_clk``
+     - at least 4 ``core_clk`` cycles
+     - two registers on ``core_clk``, both edges
+     - the tiles' rename state and the configuration synchronizers
+   * - ``bus_rst_n``
+     - ``core_clk``
+     - at least 4 ``core_clk`` cycles
+     - two registers on ``core_clk``, both edges
+     - the valid bits of the tile bus stages and the row-end registers
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - at least 2 ``apb_clk`` cycles, clock running
+     - asserted at once, released at the second ``apb_clk`` edge
+     - the APB slave and the configuration registers
+   * - ``trst_n``
+     - ``tck``
+     - any length, or tied low
+     - none
+     - the TAP
 
-The consumer of each tile must also follow the release and recovery rules of
-the interface document, sections Release and Recovery. A tag leaks when a
-mapping is never released, and the alias table is corrupted when a squashed
-branch is resolved.
+A reset of one domain alone does the following. For the core and bus
+resets, let the pin first be sampled low at ``core_clk`` edge t and first
+sampled high again at edge u.
 
-Configuration
-=============
+* Core. The tiles' ``rst_n`` is low in cycles t+2 to u+1, their ready
+  outputs and ``ren_valid`` are low in those cycles, and every group in
+  flight is dropped. Transfers at edges t and t+1 are taken and then
+  dropped, together with the core units that share the pin. A transfer in
+  cycle u+2 is taken. Groups taken at edges u+2 and u+3 are renamed with
+  elimination and zero idioms enabled, whatever ``ELIM_EN`` and ``ZERO_EN``
+  hold, because their synchronizers reset to 1. The bus and the APB
+  registers go on.
+* Bus. The tile bus stages and the row-end registers are cleared at edges
+  t+2 to u+1, and ``row<R>_bus_out_valid`` is low in cycles t+2 to u+1.
+  Every word that has not left the stripe by cycle t+1 is lost, and so is
+  every word offered up to cycle u+1. A word offered in cycle u+2 leaves in
+  cycle u+8. Renaming goes on.
+* APB. The configuration registers take their defaults and ``apb_pready``
+  is low while the reset lasts. The tiles see the defaults two to three
+  ``core_clk`` edges later. Renaming and the bus go on.
+* TAP. The TAP is held in Test-Logic-Reset with IDCODE in its instruction
+  register and ``tdo`` low. Five ``tck`` edges with ``tms`` high also reach
+  Test-Logic-Reset. Nothing else is touched.
+
+The core's decode, retire and branch units share ``core_rst_n``, and must
+synchronize it with the same two ``core_clk`` registers, so that both sides
+of each tile interface enter and leave reset at the same edge. The scan
+clock generator has no reset. At least three ``tck`` edges with
+``test_mode`` low bring it to rest from any power-up state. The cycle-exact
+behaviour of every port is given in the interface document, section Resets,
+and the consumer of each tile must follow its sections Release and Recovery.
+
+Configuration registers
+=======================
 
 The stripe decodes ``apb_paddr[11:0]`` and needs a 4 KB window of the
-chiplet's APB map, selected by ``apb_psel``. The register map is in the
-interface document, section APB registers. There are four registers: an
-identifier, the per-tile enables for move elimination and zero idioms, and a
-scratch register. The slave answers with zero wait states and sets
-``apb_pslverr`` for an unmapped address. The enables default to on.
+chiplet's APB map, selected by ``apb_psel``. The slave follows APB3 with
+zero wait states. ``apb_pready`` is high outside the APB reset, so an access
+completes at the end of its first access-phase cycle. Every other address,
+unaligned ones included, is unmapped. Such an access sets ``apb_pslverr``,
+a read returns 0 and a write changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Field
+     - Access
+     - Reset
+   * - 0x000
+     - ``ID``
+     - 31:0
+     - identifier, "REN1" in ASCII
+     - read only, a write is ignored without an error
+     - 0x52454E31
+   * - 0x004
+     - ``ELIM_EN``
+     - 7:0
+     - bit N enables move elimination in tile N
+     - read, write
+     - 0xFF
+   * -
+     -
+     - 31:8
+     - reserved, read 0
+     - read only
+     - 0
+   * - 0x008
+     - ``ZERO_EN``
+     - 7:0
+     - bit N enables zero idioms in tile N
+     - read, write
+     - 0xFF
+   * -
+     -
+     - 31:8
+     - reserved, read 0
+     - read only
+     - 0
+   * - 0x00C
+     - ``SCRATCH``
+     - 31:0
+     - no effect on the design
+     - read, write
+     - 0x00000000
+
+Each enable bit reaches its tile through a two-register synchronizer on
+``core_clk``. A tile uses a new value for the groups it takes from the
+second ``core_clk`` edge after the first edge that samples it, and each
+group keeps the value sampled at its own transfer. The register map and
+timing are given in the interface document, section APB registers.
+
+Test access port
+================
+
+The TAP follows the IEEE 1149.1 state machine on ``tck``, with ``trst_n`` as
+an asynchronous reset. The instruction register has 4 bits and captures
+0001. Registers shift least significant bit first, and ``tdo`` changes on
+the falling edge of ``tck`` and is low outside Shift-IR and Shift-DR. The
+instruction loads on the rising edge that leaves Update-IR, half a cycle
+after the standard's falling edge. The next capture comes two edges later at
+the earliest, so a controller sees no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length
+     - Captures
+   * - 0001
+     - IDCODE
+     - identification
+     - 32
+     - 0x15AE0001
+   * - every other code, 1111 included
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+The TAP has no boundary-scan register and controls nothing else in the
+stripe. Scan is set up from the ``test_mode`` and ``scan_en`` pins.
 
 Scan
 ====
 
 The stripe has twelve scan chains from ``scan_in[11:0]`` to
-``scan_out[11:0]``. Each holds 5,056 to 5,066 registers in the routed layout
-(the row-end registers at both ends and one chain of each tile), about 51 us
-per load at 100 MHz, and passes an even number of inverting scan flops, so
-a chain's output equals its input delayed by its length. The APB registers,
-the synchronizers, the TAP and the phase divider are not scanned. The chain
-order and lengths come from ``make chains-stripe``. Shift and capture both run on the four
-phases, each with a 10 ns period and a quarter period apart. ``scan_in`` is sampled by
-``scan_phase3`` and ``scan_out`` is launched by ``scan_phase0``.
+``scan_out[11:0]``. Chain j runs through its band of the west row-end
+registers, a lockup latch on the channel clock, chain j of the tiles in the
+order 0, 4, 1, 5, 2, 6, 3, 7, and its band of the east row-end registers.
+No chain passes an inverting link, so a chain's output equals its input
+delayed by its length. The synchronizers, the TAP and the phase divider are
+on no chain. The chain report of ``make chains-stripe`` gives which
+registers are scanned, the order and the length of every chain.
+
+.. note::
+
+   Chain lengths, from the chain report: 5,056 to 5,066 registers in the
+   routed stripe of run stripe-scan-route, about 51 us a load at 100 MHz.
+   This figure must be updated from the chain report of the final layout.
+
+Phases
+------
+
+Shift and capture both run on four phases made from ``tck`` by a Johnson
+counter. Each has a 10 ns period, and they rise a quarter period apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Rises after phase 0
+     - Clocks
+   * - ``scan_phase0``
+     - 0
+     - column 3 (tiles 3 and 7), east row-end registers, ``scan_out``
+   * - ``scan_phase1``
+     - 2.5 ns
+     - column 2 (tiles 2 and 6)
+   * - ``scan_phase2``
+     - 5.0 ns
+     - column 1 (tiles 1 and 5)
+   * - ``scan_phase3``
+     - 7.5 ns
+     - column 0 (tiles 0 and 4), west row-end registers, channel and APB
+       registers, ``scan_in``
+
+The east column is clocked first in each period and each column to the west
+a quarter period later, so every path between phases runs from a later
+phase to an earlier one or stays on one phase. Such a path has at least
+2.5 ns of hold margin and 2.5 ns for setup.
+
+Entering and leaving test mode
+------------------------------
 
 The tester must follow this sequence:
 
@@ -140,61 +745,105 @@ The tester must follow this sequence:
 2. Raise ``test_mode`` and ``scan_en``. If ``test_mode`` is first sampled at
    ``tck`` rising edge n, phase 0 first rises at edge n+2 and phase 3 at edge
    n+5. The first full load sets every scanned register.
-3. Before every change of ``scan_en``, in either direction, stop ``tck`` low
-   after the edge that raises phase 3. Change ``scan_en`` at least 10 ns
-   after that edge, and restart ``tck`` at least 10 ns after the change.
+3. Shift and capture under the rule for ``scan_en`` below.
 4. To leave test mode, stop ``tck`` after the edge that raises phase 3,
    lower ``test_mode`` and ``scan_en`` with ``core_clk`` low, then restart
    ``core_clk`` and apply the core, bus and APB resets, because the scanned
    state means nothing to the function.
 
-Step 3 gives every column the same number of shift and capture edges. Without
-it, a ``scan_en`` change that arrives between phase edges lets the eastern
-columns shift once more while the western ones capture. The captured data are
-then wrong on good parts, and static timing does not see it, because it holds
-``scan_en`` constant in each mode.
+The rule for ``scan_en``
+------------------------
 
-Timing views
-============
+``scan_en`` must change at every register of all eight tiles between the
+rising edge of phase 3 and the next rising edge of phase 0. The tester rule
+is therefore:
 
-Each level is delivered with a LEF abstract and a Liberty model for each
-corner (SS and FF) and mode (func, shift and capture), together with its
-netlist, SPEF and SDC. The Liberty models are written from constraints
-without a driving cell on the inputs.
+* Before every change of ``scan_en``, in either direction, ``tck`` stops low
+  after the edge that raises phase 3.
+* ``scan_en`` changes at least 10 ns after that ``tck`` edge.
+* ``tck`` restarts at least 10 ns after the change.
 
-The stripe's port budgets are those of the requirements, 530 ps for decoded
-ops, 590 ps for renamed ops, 470 ps for release and recovery, 420 ps for the
-bus and 5 ns for APB. Each applies in both directions, counted from the
-stripe's mean clock arrival. A core-side register therefore has the period
-less the budget and its own clock offset for its wire to the stripe pin.
+The counter rests while ``tck`` is stopped, so the next ``tck`` edge raises
+phase 0 and every column completes the same number of edges in each mode.
+Without the rule, a ``scan_en`` change that arrives between phase edges lets
+the eastern columns shift once more while the western ones capture. The
+captured data are then wrong on good parts, and static timing does not see
+it, because it holds ``scan_en`` constant in each mode. A timed simulation
+of the routed stripe at SS gives the zero-delay unload under the rule and
+3,437 wrong bits with it broken (the run record Stripe second sign-off
+runs).
 
-The tile budgets used inside the stripe assume:
+Paths the chiplet adds
+----------------------
 
-* a buffer at each stripe port, taking about 45 ps inward and 75 ps outward
-  at SS with derate
-* tile register clocks within -55 to +45 ps of the stripe's mean
-* budgets counted from the clock at the tile's registers, with the tile's own
-  insertion delay applied as the source latency of its port clock
-* no stripe register between a tile's north pins and the stripe's pins
+The chiplet must keep the phase order on the paths it adds around the
+stripe in test mode. A register that sends to a tile must run on the tile's
+phase or a later one, and a register that receives from a tile on the
+tile's phase or an earlier one. The interconnect registers that feed
+``row<R>_bus_in_*`` therefore run on phase 3 and those fed from
+``row<R>_bus_out_*`` on phase 0. Where the chiplet cannot do this, it holds
+those inputs constant in capture and masks those captures, with a written
+reason. In func the tile-to-tile bus paths see up to 100 ps of clock offset,
+which the stripe's flat timing checks.
 
-A different port buffer or a wider clock window must be traded against the
-+100 ps and +120 ps tile allowances (the plan, section Port budgets).
+Hand-off views
+==============
 
-Hold between phases
-===================
+``make handoff`` writes the delivered views of the routed stripe with a
+manifest. The Liberty models are written from constraints without a
+driving cell on the inputs, because the model would count it into every arc
+from a clock port.
 
-In shift and capture every register-to-register path inside the stripe runs
-from a later phase to an earlier one or stays on one phase. Such a path has
-at least 2.5 ns of hold margin and 2.5 ns for setup. Between the tiles of one
-column, and between neighbouring phases in a chain, the lockup latch at the
-end of each tile chain adds half a period.
+.. list-table::
+   :header-rows: 1
 
-The chiplet must keep that order on the paths it adds around the stripe in
-test mode. A register that sends to a tile must run on the tile's phase or a
-later one, and a register that receives from a tile on the tile's phase or an
-earlier one. The interconnect registers that feed ``row<R>_bus_in_*``
-therefore run on phase 3 and those fed from ``row<R>_bus_out_*`` on phase 0.
-Where the chiplet cannot do this, it holds those inputs constant in capture
-and masks those captures, with a written reason. In func the tile-to-tile
-bus paths see up to 100 ps of clock offset, which the stripe's flat timing
-checks.
+   * - View
+     - Corners or modes
+     - Use in integration
+   * - manifest
+     -
+     - lists the delivered files, to check that a set of views belongs to
+       one layout
+   * - LEF abstract
+     -
+     - placement, pin access and blockages in the chiplet's floorplan and
+       router, with the M9 straps as supply pins
+   * - DEF
+     -
+     - the full layout for the chiplet's own tools, including the pin shapes
+       and the supply grid
+   * - ODB
+     -
+     - the router's own database, for an ECO or a rerun of the stripe's flow
+       (other tools take the DEF)
+   * - GDS
+     -
+     - the stream-out, with the tiles merged, for the chiplet's merge, DRC and
+       LVS
+   * - Liberty
+     - SS, TT, FF, for func, shift and capture
+     - the stripe as a timing model in the chiplet's static timing, each
+       corner in a session of its own
+   * - netlist
+     - with and without supply pins
+     - the version without supply pins for timing and simulation, the one
+       with them for LVS and power analysis
+   * - SPEF
+     - SS, TT, FF
+     - flat timing of the chiplet through the stripe, with the tile's
+       parasitics read under each tile instance
+   * - SDC
+     - func, shift, capture
+     - the stripe's constraints in each mode, the source of the budgets
+       above
+   * - IR results
+     - func, shift
+     - the static voltages of both rails, for the chiplet's combined drop
+       with the package and bumps
+
+Open items
+==========
+
+The items that remain open at either level are kept, each with its figures
+and reason, in the project's `list of pending sign-off items
+<../signoff/pending>`_. None of them is a sign-off check.

@@ -241,3 +241,5 @@ scan-en-sim-stripe:
 	  echo "timed simulation, $(SCAN_EN_CORNER) corner, tester $(SCAN_EN_TESTER): $$(($$(date +%s) - start)) s"
 	$(call sim_verdict,$(SCAN_EN_RUN)/timed.log,SCAN_EN)
 	@echo "PASS  scan_en under the tester rule: timed $(SCAN_EN_CORNER) run equal to zero delay, log $(SCAN_EN_RUN)/timed.log"
+
+include scripts/integration.mk
