@@ -58,8 +58,8 @@
       "+test=reset",
       "+test=review",
       "+test=recovery",
-      "+test=tags",
-      "+test=list"
+      "+test=tags +then=list",
+      "+test=ten_free"
     ],
     "timescale": "1ns/1ps"
   },

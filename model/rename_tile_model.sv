@@ -13,6 +13,7 @@ package rename_tile_model_pkg;
   typedef struct {
     int edge_index;
     tag_t tag;
+    int order;
   } tag_event_t;
 
   class decoded_group;
@@ -111,6 +112,9 @@ package rename_tile_model_pkg;
   endclass
 
   // registered tag list and the picker's view, stepped once per clock edge
+  // Tags released at an edge go straight onto the list behind the kept
+  // entries. Those that do not fit wait in freed for one edge, then join the
+  // picker's view.
   class allocator_state;
     tag_set_t view;
     tag_set_t freed;
@@ -186,18 +190,27 @@ package rename_tile_model_pkg;
           candidates.push_back(tag_t'(t));
     endfunction
 
-    // One edge: the taken entries leave the front, and candidates fill the
-    // list up to LIST_ENTRIES. A candidate that does not fit stays in view.
-    function void advance(int taken);
+    // One edge: the taken entries leave the front, then the tags released
+    // at this edge and the picker's candidates fill the list up to
+    // LIST_ENTRIES. A candidate that does not fit stays in view.
+    function void advance(int taken, tag_t released [$]);
       tag_t next_list [$];
+      tag_set_t spilled = '0;
       pick();
       view |= joining;
       if (start) begin
         for (int p = 0; p < LIST_ENTRIES; p++)
           next_list.push_back(tag_t'(ARCH_REGS + p));
+        foreach (released[k])
+          spilled[released[k]] = 1'b1;
       end else begin
         for (int p = taken; p < list.size(); p++)
           next_list.push_back(list[p]);
+        foreach (released[k])
+          if (next_list.size() < LIST_ENTRIES)
+            next_list.push_back(released[k]);
+          else
+            spilled[released[k]] = 1'b1;
         foreach (candidates[k])
           if (next_list.size() < LIST_ENTRIES) begin
             next_list.push_back(candidates[k]);
@@ -206,7 +219,7 @@ package rename_tile_model_pkg;
       end
       list = next_list;
       joining = freed;
-      freed = '0;
+      freed = spilled;
       start = 1'b0;
       edge_index++;
     endfunction
@@ -243,6 +256,8 @@ package rename_tile_model_pkg;
       forced_moves = 0;
       exact_allocations = 0;
       exact_checkpoints = 0;
+      release_edge = LONG_AGO;
+      release_lanes = 0;
       reset(0);
     endfunction
 
@@ -306,12 +321,22 @@ package rename_tile_model_pkg;
 
     // releases
 
+    // releases of one edge come in lane order
+    int release_edge;
+    int release_lanes;
+
     function void add_release(int at_edge, tag_t tag);
       tag_event_t item;
+      if (at_edge != release_edge) begin
+        release_edge = at_edge;
+        release_lanes = 0;
+      end
+      release_lanes++;
       if (tag == 0 || tag >= NUM_PREGS)
         return;
       item.edge_index = at_edge;
       item.tag = tag;
+      item.order = release_lanes;
       pending_releases.push_back(item);
       last_release_edge[tag] = at_edge;
     endfunction
@@ -322,11 +347,21 @@ package rename_tile_model_pkg;
     endfunction
 
     // releases taken at or before at_edge, in edge order
+    // A freed tag takes the place of its lowest lane among the releases of
+    // its edge.
     function string apply_releases_through(int at_edge);
       string message = "";
+      int first_lane [tag_t];
+      int lanes_edge = LONG_AGO;
       while (pending_releases.size() > 0 && pending_releases[0].edge_index <= at_edge) begin
         tag_event_t item = pending_releases.pop_front();
         tag_event_t freed;
+        if (item.edge_index != lanes_edge) begin
+          first_lane.delete();
+          lanes_edge = item.edge_index;
+        end
+        if (!first_lane.exists(item.tag))
+          first_lane[item.tag] = item.order;
         if (count[item.tag] == 0 && beyond_count[item.tag] > 0) begin
           beyond_count[item.tag]--;
         end else if (count[item.tag] == 0) begin
@@ -336,6 +371,7 @@ package rename_tile_model_pkg;
           if (count[item.tag] == 0) begin
             freed.edge_index = item.edge_index + 1;
             freed.tag = item.tag;
+            freed.order = first_lane[item.tag];
             free_events.push_back(freed);
           end
         end
@@ -643,17 +679,21 @@ package rename_tile_model_pkg;
     // exact tags from the registered list
 
     function void replay_to(allocator_state state, int target);
-      while (state.edge_index < target) begin
-        state.advance(0);
-        apply_free_events(state);
-      end
+      while (state.edge_index < target)
+        step_state(state, 0);
     endfunction
 
-    // a tag whose count reaches zero at an edge is registered by the list at that edge
-    function void apply_free_events(allocator_state state);
+    // tags whose counts reach zero at the coming edge, in lane order
+    function void step_state(allocator_state state, int taken);
+      tag_event_t found [$];
+      tag_t released [$];
       foreach (free_events[i])
-        if (free_events[i].edge_index == state.edge_index)
-          state.freed[free_events[i].tag] = 1'b1;
+        if (free_events[i].edge_index == state.edge_index + 1)
+          found.push_back(free_events[i]);
+      found.sort() with (item.order);
+      foreach (found[i])
+        released.push_back(found[i].tag);
+      state.advance(taken, released);
     endfunction
 
     // Keep every start state and commit edge that gives the tags seen. The
@@ -686,8 +726,7 @@ package rename_tile_model_pkg;
             end
             if (match) begin
               bit known = 1'b0;
-              trial.advance(seen_tags.size());
-              apply_free_events(trial);
+              step_state(trial, seen_tags.size());
               replay_to(trial, hi);
               foreach (survivors[s])
                 if (survivors[s].same_as(trial))
@@ -696,8 +735,7 @@ package rename_tile_model_pkg;
                 survivors.push_back(trial);
             end
           end
-          walker.advance(0);
-          apply_free_events(walker);
+          step_state(walker, 0);
         end
       end
 

@@ -426,6 +426,15 @@ package rename_tile_bench_pkg;
     int scarce_free_low;
     int scarce_free_high;
 
+    // free pool held at its floor, tracked from the port timing
+    bit floor_tracking;
+    bit floor_window;
+    int floor_count [NUM_PREGS];
+    tag_event_t floor_releases [$];
+    int floor_free_at [int];
+    int floor_committed [int];
+    int floor_window_cycles [$];
+
     // failures
 
     function void fail(string message);
@@ -557,7 +566,8 @@ package rename_tile_bench_pkg;
 
     // Ten ops a cycle. Phase 0 eliminates five moves onto two allocations and
     // one zero root, phase 1 allocates eight tags a group. Both carry two
-    // branches per group.
+    // branches per group. Phase 2 allocates ten tags a group and has no
+    // branch.
     function decoded_group workload_group();
       decoded_group g = new();
       int base = (workload_count * 7) % (ARCH_REGS - 1);
@@ -576,6 +586,9 @@ package rename_tile_bench_pkg;
         branch_op(g, 7, 0, r[3], r[5]);
         mv(g, 8, r[6], 0);
         zero_op(g, 9, r[7]);
+      end else if (workload_phase == 2) begin
+        for (int i = 0; i < WIDTH; i++)
+          alu(g, i, r[i], (i == 0) ? r[10] : r[i - 1], r[11 + i % 2]);
       end else begin
         alu(g, 0, r[0], r[10], r[11]);
         alu(g, 1, r[1], r[0], r[12]);
@@ -823,6 +836,8 @@ package rename_tile_bench_pkg;
       message = model.rename(g, o, lo, hi);
       note_model(message, g, o);
       check_expectation(g, o);
+      if (floor_tracking)
+        floor_commit(g, o, hi);
       if (scarce_check) begin
         int free_now = model.free_tags();
         scarce_samples++;
@@ -1203,6 +1218,8 @@ package rename_tile_bench_pkg;
         last_mispredict_edge = -100;
         last_reset_edge = cycle;
         core_reset_cycles++;
+        if (floor_tracking)
+          floor_reset();
       end else begin
         if (dec_valid && dec_ready) begin
           offered.transfer_edge = cycle;
@@ -1230,6 +1247,8 @@ package rename_tile_bench_pkg;
             if (trace)
               $display("%0d: release %0d", cycle, rel_tag[TAG_BITS*l +: TAG_BITS]);
             model.add_release(cycle, rel_tag[TAG_BITS*l +: TAG_BITS]);
+            if (floor_tracking)
+              floor_release(cycle, rel_tag[TAG_BITS*l +: TAG_BITS]);
             sink.released_tags++;
           end
 
@@ -1275,6 +1294,8 @@ package rename_tile_bench_pkg;
 
     function void end_cycle();
       observe();
+      if (floor_tracking && rst_n === 1'b1)
+        hold_floor();
       drive();
       ready_history.push_back(ren_ready === 1'b1);
       decode_ready_history.push_back(rst_n === 1'b1 && dec_ready === 1'b1);
@@ -1464,6 +1485,84 @@ package rename_tile_bench_pkg;
       if (measured != expected)
         fail($sformatf("drain: the tile allocated %0d tags before stalling, expected %0d", measured, expected));
     endtask
+
+    // free pool at its floor
+
+    // Counts as the ports imply them. A release taken at edge r lowers the
+    // count at r+1, and a tag is no longer free from the edge of the commit
+    // that takes it.
+    function void floor_reset();
+      for (int t = 0; t < NUM_PREGS; t++)
+        floor_count[t] = (t >= 1 && t < ARCH_REGS) ? 1 : 0;
+      floor_releases.delete();
+    endfunction
+
+    function void floor_release(int at_edge, tag_t tag);
+      tag_event_t item;
+      if (tag == 0 || tag >= NUM_PREGS)
+        return;
+      item.edge_index = at_edge;
+      item.tag = tag;
+      floor_releases.push_back(item);
+    endfunction
+
+    function void floor_commit(decoded_group g, renamed_group o, int commit_edge);
+      for (int i = 0; i < WIDTH; i++)
+        if (g.op_valid[i] && g.rd[i] != 0 && o.dst[i] != 0) begin
+          if (o.eliminated[i])
+            floor_count[o.dst[i]]++;
+          else
+            floor_count[o.dst[i]] = 1;
+        end
+      floor_committed[commit_edge] = g.valid_ops();
+    endfunction
+
+    function int floor_free();
+      int total = 0;
+      for (int t = 1; t < NUM_PREGS; t++)
+        if (floor_count[t] == 0)
+          total++;
+      return total;
+    endfunction
+
+    // Free tags at the start of this cycle, then releases for the coming
+    // edge. Releases taken now are free two edges on, after two commits of
+    // up to ten tags each, so the pool is topped up to ten free tags after
+    // those commits.
+    function void hold_floor();
+      int free_now;
+      int coming = 0;
+      int wanted;
+      int pending [NUM_PREGS];
+
+      while (floor_releases.size() > 0 && floor_releases[0].edge_index <= cycle - 2) begin
+        tag_event_t item = floor_releases.pop_front();
+        if (floor_count[item.tag] > 0)
+          floor_count[item.tag]--;
+      end
+      free_now = floor_free();
+      floor_free_at[cycle] = free_now;
+      if (floor_committed.exists(cycle - 1) && model.free_tags() != free_now)
+        fail($sformatf("bench: %0d tags free by the port timing, the model has %0d", free_now, model.free_tags()));
+      if (floor_window)
+        floor_window_cycles.push_back(cycle);
+
+      for (int t = 0; t < NUM_PREGS; t++)
+        pending[t] = 0;
+      foreach (floor_releases[i])
+        pending[floor_releases[i].tag]++;
+      for (int t = 1; t < NUM_PREGS; t++)
+        if (floor_count[t] > 0 && pending[t] >= floor_count[t])
+          coming++;
+
+      wanted = 3 * WIDTH - free_now - coming;
+      if (wanted > WIDTH)
+        wanted = WIDTH;
+      forced_release_tags.delete();
+      for (int k = 0; k < wanted && sink.release_queue.size() > 0; k++)
+        forced_release_tags.push_back(sink.release_queue.pop_front());
+      forced_release_cycle = cycle;
+    endfunction
 
     // tests
 
@@ -2210,7 +2309,7 @@ package rename_tile_bench_pkg;
       forced_release_cycle = cycle + 1;
       release_edge = forced_release_cycle;
       e = expect_group(waiting, "ten allocations after ten releases");
-      e.head_cycle = release_edge + 5;
+      e.head_cycle = release_edge + 3;
       step();
       wait_delivered(waiting);
 
@@ -2230,7 +2329,7 @@ package rename_tile_bench_pkg;
       release_edge = cycle + 1;
       for (int k = 0; k < 4; k++) begin
         e = expect_group(chain[k], $sformatf("ten allocations after the releases at edge %0d", release_edge + k));
-        e.head_cycle = release_edge + k + 5;
+        e.head_cycle = release_edge + k + 3;
         for (int j = 0; j < WIDTH; j++)
           forced_release_tags.push_back(sink.release_queue.pop_front());
         forced_release_cycle = cycle + 1;
@@ -2312,6 +2411,17 @@ package rename_tile_bench_pkg;
           alu(g, i, 1 + i, 11, 12);
         void'(send(g));
       end
+      settle();
+
+      // A core reset with every tag allocated, so that no free tag is left in
+      // the picker's view. The reset alone must bring back the segment ranks.
+      sink.releases_enabled = 1'b0;
+      hold_free_at(0);
+      core_reset_left = 1;
+      step();
+      sink.releases_enabled = 1'b1;
+      for (int k = 0; k < (NUM_PREGS - ARCH_REGS) / WIDTH + 1; k++)
+        void'(send(writing_group(WIDTH)));
       settle();
 
       // mixed traffic with the free list kept short
@@ -2419,8 +2529,8 @@ package rename_tile_bench_pkg;
       run_cycles(6);
 
       // A group of m runs the list down to m or m + 1 tags. Ten tags
-      // released one edge after its transfer join the picker's view in the
-      // cycle after its commit.
+      // released one edge after its transfer reach the list behind them at
+      // the edge before its commit.
       for (int m = 1; m <= WIDTH; m++)
         for (int spare = 0; spare < 2; spare++) begin
           hold_free_at(m + spare);
@@ -2466,6 +2576,70 @@ package rename_tile_bench_pkg;
       move_percent = 20;
       sink.retire_latency = 4;
       run_cycles(800);
+      drain_and_count();
+    endtask
+
+    // Ten-op groups with the pool held at ten free tags. Each cycle that
+    // starts with ten tags free must commit a group of ten.
+    task test_ten_free();
+      int ops = 0;
+      int counted = 0;
+      int missed = 0;
+      int first_miss = -1;
+      int low = NUM_PREGS;
+      int high = 0;
+
+      dec_percent = 100;
+      ren_percent = 100;
+      bus_percent = 100;
+      sink.retire_latency = 2;
+      sink.resolve_delay = 0;
+      sink.mispredict_percent = 0;
+      sink.releases_enabled = 1'b0;
+      stimulus = WORKLOAD;
+      workload_phase = 2;
+      floor_reset();
+      floor_tracking = 1'b1;
+      run_cycles(60);
+
+      floor_window = 1'b1;
+      run_cycles(400);
+      floor_window = 1'b0;
+      run_cycles(2);
+
+      foreach (floor_window_cycles[i]) begin
+        int c = floor_window_cycles[i];
+        int free_then = floor_free_at[c];
+        if (free_then < low)
+          low = free_then;
+        if (free_then > high)
+          high = free_then;
+        if (free_then >= WIDTH) begin
+          int done = floor_committed.exists(c) ? floor_committed[c] : 0;
+          counted++;
+          ops += done;
+          if (done != WIDTH) begin
+            missed++;
+            if (first_miss < 0)
+              first_miss = c;
+          end
+        end
+      end
+      $display("ten_free: window of %0d cycles from cycle %0d, %0d started with at least %0d tags free",
+               floor_window_cycles.size(), floor_window_cycles[0], counted, WIDTH);
+      $display("ten_free: free tags at the start of a window cycle, %0d to %0d", low, high);
+      $display("ten_free: %0d ops committed in those cycles, %0d of them without a group of ten", ops, missed);
+      $display("FIGURE ops_per_cycle_ten_free %0.2f", counted > 0 ? real'(ops) / real'(counted) : 0.0);
+      if (missed > 0)
+        fail($sformatf("%0d cycles started with at least %0d tags free and committed no group of ten, the first %0d",
+                       missed, WIDTH, first_miss));
+      if (low < WIDTH)
+        fail($sformatf("bench: the pool fell to %0d free tags in the window", low));
+      if (high > 3 * WIDTH)
+        fail($sformatf("bench: the pool rose to %0d free tags in the window", high));
+
+      floor_tracking = 1'b0;
+      sink.releases_enabled = 1'b1;
       drain_and_count();
     endtask
 
@@ -2554,6 +2728,8 @@ package rename_tile_bench_pkg;
       scarce_free_sum = 0;
       scarce_free_low = NUM_PREGS;
       scarce_free_high = 0;
+      floor_tracking = 1'b0;
+      floor_window = 1'b0;
 
       rst_n = 1'b0;
       bus_rst_n = 1'b0;
@@ -2574,10 +2750,7 @@ package rename_tile_bench_pkg;
 
     endfunction
 
-    task run();
-      probe_scan();
-      run_cycles(6);
-
+    task run_test();
       case (test_name)
         "random": test_random();
         "config": test_config();
@@ -2587,8 +2760,28 @@ package rename_tile_bench_pkg;
         "recovery": test_recovery();
         "tags": test_tags();
         "list": test_list();
+        "ten_free": test_ten_free();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+    endtask
+
+    // A second test may follow in the same run, after a core reset that
+    // takes back every tag the drain left allocated.
+    task run();
+      string next_test;
+      probe_scan();
+      run_cycles(6);
+      run_test();
+      if ($value$plusargs("then=%s", next_test)) begin
+        send_queue.delete();
+        offering = 1'b0;
+        core_reset_left = 4;
+        run_cycles(6);
+        sink.retire_enabled = 1'b1;
+        sink.releases_enabled = 1'b1;
+        test_name = next_test;
+        run_test();
+      end
       finish_run();
     endtask
   endclass
