@@ -58,5 +58,15 @@ TOOL_VERSIONS = for tool in "$(SYNTH) --version" "$(PNR) -version" "$(EQUIV) --v
 CTS_ARGS ?= -max_skew 20
 export CTS_ARGS
 
+# hold repair options beyond OpenROAD's; with this one the repair pads only the
+# ends under its margin, and not those that meet it narrowly
+HOLD_ARGS ?= -hold_missed_only
+export HOLD_ARGS
+
+# the command that keeps given nets to a range of routing layers, which
+# OpenROAD lacks; the stripe's clock trunk uses it when it is set
+NET_LAYERS ?= set_net_routing -layers
+export NET_LAYERS
+
 # pictures that need the layout viewer, with it drawn off screen
 OPENROAD_VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui
