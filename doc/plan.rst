@@ -866,15 +866,33 @@ Tile N is placed in row N / 4 and column N mod 4, with row 0 at the north.
 Row 0 is placed as drawn and row 1 mirrored about the x axis, so every tile's
 north edge faces its core and its south edge faces the spine. The tiles'
 north edges lie 3 um inside the die, which leaves rows for the port buffers.
-The bus crosses each plain channel straight from pin to pin. The APB, clock,
-reset and test pins (117) sit on the west edge, centred on the spine channel.
-At the bus pins' spacing, about 10 per um on M4 and M6, they take about 11 um,
+The bus crosses each plain channel straight from pin to pin. ``core_clk``
+enters the north edge over the plain channel between columns 1 and 2,
+straight above the middle of the spine channel. The other APB, clock, reset
+and test pins (116) sit on the west edge, centred on the spine channel. At
+the bus pins' spacing, about 10 per um on M4 and M6, they take about 11 um,
 a little more than the channel, and spread into the unused edge beside the
 bus pins of each row.
 
 Each column's clock mux sits in the spine channel at the column's centre and
 drives the clock pins of both tiles of the column, which face it across the
-channel at equal distance. The clock trunk runs along the spine channel.
+channel at equal distance. Synthesis merges the channel and east muxes into
+those of columns 0 and 3, which therefore also clock the channel logic and
+the row-end registers.
+
+The layout script, not the tree builder, builds the ``core_clk`` trunk. A root
+buffer beside the pin drives 105 um of M7 down to a buffer in the middle of
+the spine channel. From there the trunk runs on M6 along the channel to a
+buffer 100 um out on each side and on to one at the middle of each column
+pair, 200 um out, which drives both muxes of the pair 100 um away, so every
+mux sees the same latency. The seven buffers are BUFx16f SLVT, and the nets
+carry a rule of twice the width and spacing. Below the muxes the tree
+builder's branches hold the row-end registers and the channel logic to the
+mean of the tile registers, whose internal insertion (about 180 ps at SS) the
+tile views give. On the routed stripe the muxes switch at about 205 ps at SS,
+the tile clock pins at 233 to 244 ps, and the stripe's registers at 388 ps at
+SS and 261 ps at FF on average. The tile registers lie within +1 to +10 ps of
+that mean at SS and -1 to +4 ps at FF.
 
 The stripe routes signals to M7. M8 and M9 carry power only. M7 vertical
 straps land on the tiles' M6 straps, with M8 horizontal and M9 vertical

@@ -82,7 +82,7 @@ stripe-place: $(STRIPE_BUILD)/3_place.odb
 
 # clock tree and repair
 $(STRIPE_BUILD)/stamps/cts: $(STRIPE_BUILD)/3_place.odb $(STRIPE_FLOW)/cts.tcl $(STRIPE_LAYOUT_COMMON) FORCE
-	$(call stripe_stamp,$(PNR_RUN) $(CTS_ARGS))
+	$(call stripe_stamp,$(PNR_RUN) $(CTS_ARGS) $(HOLD_ARGS) $(NET_LAYERS))
 $(STRIPE_BUILD)/4_cts.odb: $(STRIPE_BUILD)/stamps/cts
 	$(call stripe_step,cts,4_cts)
 stripe-cts: $(call stripe_reports,4_cts)
@@ -90,7 +90,7 @@ stripe-cts: $(call stripe_reports,4_cts)
 
 # hold in the test modes
 $(STRIPE_BUILD)/stamps/test_hold: $(STRIPE_BUILD)/4_cts.odb $(STRIPE_FLOW)/test_hold.tcl $(STRIPE_LAYOUT_COMMON) FORCE
-	$(call stripe_stamp,$(PNR_RUN))
+	$(call stripe_stamp,$(PNR_RUN) $(HOLD_ARGS))
 $(STRIPE_BUILD)/5_test_hold.odb: $(STRIPE_BUILD)/stamps/test_hold
 	$(call stripe_step,test_hold,5_test_hold)
 stripe-test-hold: $(call stripe_reports,5_test_hold)
@@ -98,7 +98,7 @@ stripe-test-hold: $(call stripe_reports,5_test_hold)
 
 # routing, and the final database, DEF and netlist, written before any extraction
 $(STRIPE_BUILD)/stamps/route: $(STRIPE_BUILD)/5_test_hold.odb $(STRIPE_FLOW)/route.tcl $(STRIPE_LAYOUT_COMMON) FORCE
-	$(call stripe_stamp,$(PNR_RUN))
+	$(call stripe_stamp,$(PNR_RUN) $(HOLD_ARGS))
 $(STRIPE_BUILD)/6_route.odb: $(STRIPE_BUILD)/stamps/route
 	$(call stripe_step,route,6_route)
 

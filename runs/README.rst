@@ -101,6 +101,16 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 3,329
      - `stripe_scan_stitch`_, `stripe_second_signoff`_
+   * - stripe-clock-trunk
+     - stripe
+     - routing and stream-out
+     - 111.8
+     - 0
+     - 2.4
+     - 0
+     - 0
+     - 2,174
+     - `stripe_clock_distribution`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -110,6 +120,7 @@ markers. A dash means the stage did not produce the figure.
 .. _rename_tile_first_signoff: rename_tile_first_signoff.rst
 .. _stripe_scan_stitch: stripe_scan_stitch.rst
 .. _stripe_second_signoff: stripe_second_signoff.rst
+.. _stripe_clock_distribution: stripe_clock_distribution.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_ and `tile_mutants`_.

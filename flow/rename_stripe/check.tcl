@@ -143,7 +143,8 @@ check {![llength $misplaced]} "no stripe cell on a tile or in a plain channel ([
 
 # pins
 # tile<N>_ ports lie on the north edge (row 0) or south edge (row 1) straight out from their tile's pin, bus ports
-# on the west and east edges beside their end tiles' bus pins, and the rest on the west edge of the spine channel.
+# on the west and east edges beside their end tiles' bus pins, core_clk on the north edge over the plain channel
+# between columns 1 and 2, and the rest on the west edge of the spine channel.
 proc pin_box {bterm} {
   set bpin [lindex [$bterm getBPins] 0]
   if {$bpin eq ""} {
@@ -203,6 +204,11 @@ foreach bterm [$block getBTerms] {
     set number [expr {$direction eq "in" ? 4 * $row : 4 * $row + 3}]
     lassign [tile_pin [dict get $tiles u_tile$number] $port] tile_x tile_y
     if {![near $y $tile_y 0.02]} {
+      lappend off_tile $name
+    }
+  } elseif {$name eq "core_clk"} {
+    set wanted north
+    if {$x < [lindex [dict get $boxes 1] 2] || $x > [lindex [dict get $boxes 2] 0]} {
       lappend off_tile $name
     }
   } else {

@@ -270,9 +270,18 @@ foreach name $spine_names {
   if {$y < $spine_low + 0.5 || $y > $spine_high - 0.5} {
     error "$name at y $y lies outside the spine channel"
   }
-  place_pin -pin_name $name -layer $layer -location [list 0.0 $y] -force_to_die_boundary
+  if {$name ne "core_clk"} {
+    place_pin -pin_name $name -layer $layer -location [list 0.0 $y] -force_to_die_boundary
+  }
   incr index
 }
+
+# core_clk enters the north edge over the plain channel between columns 1 and 2, straight above the middle of the
+# spine channel, where its trunk divides. Its slot on the west edge stays empty, so that the other pins keep theirs.
+set west_box [[dict get $tiles 1] getBBox]
+set east_box [[dict get $tiles 2] getBBox]
+set x [um [expr {([$west_box xMax] + [$east_box xMin]) / 2}]]
+place_pin -pin_name core_clk -layer M5 -location [list $x $die_height] -force_to_die_boundary
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -18,7 +18,7 @@ global_route -start_incremental
 set_opt_config -area_per_period $area_per_period
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing

@@ -65,7 +65,23 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set tile_clock_window {-55 45}
+
+# core_clk trunk
+# Buffers at most this far apart in microns, on double width and spacing, along the spine channel on M6 and down on M7.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_reach 110.0
+set trunk_layers M6-M7
+set clock_leaf_layers {M4 M5}
+
+# hold repair
+# The delay cells are barred for routing by the platform and freed for hold repair alone, where one cell of 20 to
+# 60 ps takes the place of a chain of the smallest buffers. The repair's own options pad only the ends under the
+# margin: padding those that met it narrowly took 4,400 cells on global routes where six ends missed.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 10
+# Extraction took up to 18 ps of hold from the global routes' estimate, at inputs of the column 0 tiles, whose clock
+# pins lie latest.
+set route_hold_margin 15
 # In the test modes the APB registers reach the synchronizers across 340 ps of clock skew, which routing moved by up to
 # 30 ps from the placement estimate, so their hold repair keeps a wider margin.
 set test_hold_margin 40
@@ -81,17 +97,20 @@ proc load_libraries {corner} {
   }
 }
 
+# The platform prices clock wires at 51 ohm/um, more than any of the clock layers has. Estimates take M4 and M5 for the
+# tree's leaves, and the trunk's nets are priced by their own layers.
 proc load_stage {stage corner} {
-  global build dont_use platform
+  global build dont_use platform clock_leaf_layers
   load_libraries $corner
   read_db $build/$stage.odb
   set_dont_use $dont_use
   source $platform/setRC.tcl
+  set_wire_rc -clock -layers $clock_leaf_layers
 }
 
 # Both corners in one session, for repair in the functional mode, which has no generated clock.
 proc load_corners {stage} {
-  global build dont_use platform corner_libs
+  global build dont_use platform corner_libs clock_leaf_layers
   define_corners {*}[dict keys $corner_libs]
   dict for {corner libs} $corner_libs {
     foreach lib $libs {
@@ -101,6 +120,14 @@ proc load_corners {stage} {
   read_db $build/$stage.odb
   set_dont_use $dont_use
   source $platform/setRC.tcl
+  set_wire_rc -clock -layers $clock_leaf_layers
+}
+
+proc repair_hold {margin} {
+  global hold_cells hold_buffer_percent dont_use
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent {*}$::env(HOLD_ARGS)
+  set_dont_use $dont_use
 }
 
 # The tile's clock tree delay from its clk pin to its registers, as its Liberty gives it: {slews min max} of the

@@ -13,7 +13,23 @@ report_worst_slack -min
 # here. With both corners loaded a phase gets the slow latency up to its divider at FF too, so this may pad a little
 # more than the single-corner timing asks.
 set_opt_config -area_per_period $area_per_period
-repair_timing -hold -hold_margin $test_hold_margin -max_buffer_percent $hold_buffer_percent
+set block [ord::get_db_block]
+set earlier [dict create]
+foreach inst [$block getInsts] {
+  dict set earlier [$inst getName] 1
+}
+repair_hold $test_hold_margin
+
+# The functional mode has no hold check on most of these paths, so its later repairs would make these cells faster
+# or take them out. They are kept as they are.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $earlier [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "test-mode hold cells kept: $kept"
 detailed_placement
 check_placement
 
