@@ -23,17 +23,20 @@ synchronizers, a TAP and the scan clock generator.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Hand-off sheet estimate
+     - Planned cells after trial synthesis
      - Cell ceiling in the limits
    * - tile
      - ``rename_tile``
      - 8
      - 30,000
+     - 70,000 after synthesis
      - 60,000
    * - stripe
      - ``rename_stripe``
      - 1
      - 10,000 of its own
+     - 12,200 of its own before the clock tree
      - 20,000
 
 The size parameter is ``NUM_PREGS``, the number of physical registers, planned
@@ -41,8 +44,9 @@ at 192 and allowed from 160 to 256. It is set in one line of
 ``rtl/rename_pkg.sv``. Tags are 8 bits at every size. Tag 0 is the zero tag,
 which is never allocated, counted or freed. After the first synthesis
 ``NUM_PREGS`` is set, within its range, to bring the tile nearest 30,000
-cells. Every size and area in this document is a plan estimate until that
-synthesis.
+cells. The trial synthesis showed that no size in the range reaches that
+figure, so ``NUM_PREGS`` is 160, the lowest size allowed, and the planned
+cells above are corrected from the measured ones (see Cell counts).
 
 The alias table with its snapshot for branches follows the scheme of "The
 Design of a Register Renaming Unit", section 2.1, and the comparison of
@@ -667,9 +671,77 @@ The outline is sized from that synthesis. The scan swap adds about
 0.073 um\ :sup:`2` for each of the 7,345 flops, and placement repair about 10%,
 so the cells need about 9,570 um\ :sup:`2`. At 52% the core is
 18,400 um\ :sup:`2`, which at 2:1 gives a core of 191.7 x 95.9 um and a die of
-196.0 x 98.0 um. The placed tile uses 52.4% of its core. The stripe figures
-below are the plan's and grow with the tile (the placed stripe is
-823.1 x 212.0 um).
+196.0 x 98.0 um. The outline was frozen with the RTL. The release path
+added after that raised the placed utilization from 52.4% to 58.9%, and the
+routed tile uses 60.3% of its core. The stripe is 823.1 x 212.0 um.
+
+Cell counts
+-----------
+
+The hand-off sheet estimated 30,000 cells for the tile and 10,000 of its own
+for the stripe. Those were estimates made before any synthesis. The planned
+figures are now the measured ones. Function was neither cut nor padded to
+meet the sheet.
+
+The tile's units below were each synthesized alone at the slow corner with
+``NUM_PREGS`` at 160 (``make unit-cells``). Their sum is about 3% under the
+flat synthesis, which keeps every register and optimizes across the unit
+boundaries. The free list and sharing counts grew by about 7,400 cells when a
+released tag started to enter the pre-picked list at the edge its count
+reaches zero, which the throughput at ten free tags needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - Capture and decode registers (``rename_capture``)
+     - 1,165
+     - 175.3
+   * - Compare stage (``rename_compare``)
+     - 7,117
+     - 876.6
+   * - Alias table (``rename_alias_table``)
+     - 7,704
+     - 959.6
+   * - R stage (``rename_read``)
+     - 11,961
+     - 1,573.2
+   * - Allocate stage (``rename_allocate``)
+     - 4,268
+     - 577.6
+   * - Checkpoint table (``rename_checkpoint``)
+     - 8,282
+     - 1,121.3
+   * - Output storage (``rename_output``)
+     - 26
+     - 3.7
+   * - Free list and picker (``rename_free_list``)
+     - 12,957
+     - 1,648.9
+   * - Sharing counts and release (``rename_share_count``)
+     - 12,143
+     - 1,477.3
+   * - Spine bus stage (``rename_bus_stage``)
+     - 1,061
+     - 177.8
+   * - Tile, flat synthesis
+     - 69,784
+     - 9,114.8
+
+Scan, the clock tree, timing repair and hold buffers take the routed tile
+to about 89,000 cells in the same outline, at 60% utilization.
+
+The stripe's own logic is small. Its synthesis gives 4,787 cells, of which
+2,285 are registers, mostly the row-end bus registers. Every switching port
+has a buffer beside its pin, 7,393 in all, so the stripe's own cells before
+the clock tree number about 12,200. The clock tree and hold repair add the
+rest. With the clock entering over the middle of the spine and hold repair
+using delay cells (see the stripe's clock distribution in Floorplan), the
+routed stripe holds about 19,700 of its own cells, of which about 4,500 are
+hold buffers. The stock tree from the west end had needed 18,772 hold
+buffers.
 
 Pins
 ----
