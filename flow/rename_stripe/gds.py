@@ -6,6 +6,13 @@ try:
 except ImportError:
     import klayout.db as db
 
+
+# The batch mode exits with status 0 when sys.exit gets a message, so a
+# failure prints it and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 design = "rename_stripe"
 tile = "rename_tile"
 build = "build/rename_stripe"
@@ -26,7 +33,7 @@ layout = db.Layout()
 layout.read(f"{build}/final.def", options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"{build}/final.def has no cell {design}")
+    fail(f"{build}/final.def has no cell {design}")
 
 # cells from the kit's GDS
 # The DEF reader draws each cell from its LEF abstract. Those cells are emptied and filled again from the kit's
@@ -47,7 +54,7 @@ merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 layout.read(tile_gds, merge)
 hardened = layout.cell(tile)
 if hardened is None or hardened.is_empty():
-    sys.exit(f"{tile_gds} has no cell {tile}")
+    fail(f"{tile_gds} has no cell {tile}")
 
 own = db.Layout()
 own.read(tile_gds)
@@ -57,7 +64,7 @@ for cell in own.each_cell():
     if cell.name != tile and kept is not None and kept.bbox() != cell.bbox():
         different.append(cell.name)
 if different:
-    sys.exit(f"cells of {tile_gds} differ from the stripe's of the same name: {', '.join(different[:20])}")
+    fail(f"cells of {tile_gds} differ from the stripe's of the same name: {', '.join(different[:20])}")
 
 copies = 0
 for instance in list(top.each_inst()):
@@ -72,11 +79,16 @@ for index in top.each_child_cell():
     used.add(index)
 missing = sorted(layout.cell(index).name for index in used if index != top.cell_index() and layout.cell(index).is_empty())
 if missing:
-    sys.exit(f"cells without a layout: {', '.join(missing[:20])}")
+    fail(f"cells without a layout: {', '.join(missing[:20])}")
 
 # only the design's own tree goes out
 stream = db.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
-stream.write(f"{build}/final.gds")
+# no time stamps, so that the same layout always gives the same file and
+# the sign-off runs that read it stay linked to it
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+stream.write(f"{build}/final.gds", save)
 print(f"wrote {build}/final.gds, {len(used) - 1} cells under {design} with {copies} copies of {tile}, dbu {layout.dbu} um")
