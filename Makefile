@@ -268,3 +268,4 @@ signoff: tile stripe
 	$(SIGNOFF) run signoff/rename_stripe.toml -j 4
 	$(SIGNOFF) run signoff/rename_stripe_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_stripe
 	$(MAKE) chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe flat-timing
+include flow/handoff.mk
