@@ -688,20 +688,15 @@ stripe. Scan is set up from the ``test_mode`` and ``scan_en`` pins.
 Scan
 ====
 
-The stripe has twelve scan chains from ``scan_in[11:0]`` to
-``scan_out[11:0]``. Chain j runs through its band of the west row-end
-registers, a lockup latch on the channel clock, chain j of the tiles in the
-order 0, 4, 1, 5, 2, 6, 3, 7, and its band of the east row-end registers.
-No chain passes an inverting link, so a chain's output equals its input
-delayed by its length. The synchronizers, the TAP and the phase divider are
-on no chain. The chain report of ``make chains-stripe`` gives which
-registers are scanned, the order and the length of every chain.
-
-.. note::
-
-   Chain lengths, from the chain report: 5,056 to 5,066 registers in the
-   routed stripe of run stripe-scan-route, about 51 us a load at 100 MHz.
-   This figure must be updated from the chain report of the final layout.
+The stripe has twelve scan chains from ``scan_in[11:0]``, on the west edge,
+to ``scan_out[11:0]``, on the east edge, both centred on the spine channel.
+Each holds 5,064 to 5,077 registers in the routed layout (the row-end
+registers at both ends, the APB registers, the configuration and reset
+synchronizers and one chain of each tile), about 51 us per load at 100 MHz.
+A chain passes its bits inverted where it holds an odd number of the
+stripe's own scan flip-flops. The APB reset synchronizer, the TAP and the
+phase divider are not scanned. The chain order, lengths and inversions come
+from ``make chains-stripe``.
 
 Phases
 ------

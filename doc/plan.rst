@@ -576,24 +576,90 @@ tiles of one column and any hop between neighbouring phases. Until stitching
 the RTL wires ``scan_in[j]`` straight into latch j. Clock gates take
 ``scan_en`` as their test enable.
 
-Stripe chain j runs from ``scan_in[j]`` through its share of the stripe's
-west row-end registers (phase 3), a lockup latch on the
-channel clock, chain j of the tiles in the order 0, 4, 1, 5, 2, 6, 3, 7, and
-its share of the east row-end registers (phase 0), to ``scan_out[j]``. Each
-share is a band of the registers at consecutive heights, so the twelve
-shares at each end differ by one register at most. ``scan_in`` is
-timed against ``scan_phase3`` and ``scan_out`` against ``scan_phase0``. The
-RTL chains the tiles directly from ``scan_in[j]`` to ``scan_out[j]`` in the
-same order, and the layout's placement step swaps the registers and stitches
-the chains. The TAP, the phase divider and the synchronizers (``test_mode``,
-the three resets and the configuration bits) are not scanned, so every
-crossing keeps the same structure in every mode. The APB registers are not
-scanned either, because a chain hop between them and the ``core_clk``
-registers would be a crossing in the functional mode.
+Stripe chain j runs from ``scan_in[j]`` through its share of the west
+row-end registers, its share of the APB registers, a lockup latch on the APB
+clock, its share of the channel synchronizers, a lockup latch on the channel
+clock, chain j of the tiles in the order 0, 4, 1, 5, 2, 6, 3, 7, and its share
+of the east row-end registers, to ``scan_out[j]``. A row-end share is a band of
+registers at consecutive heights, and an APB or synchronizer share is a run
+along the spine channel, so the shares of each kind differ by one register,
+or one synchronizer, at most. ``scan_in`` is timed against ``scan_phase3`` and
+``scan_out`` against ``scan_phase0``. The RTL chains the tiles directly from
+``scan_in[j]`` to ``scan_out[j]`` in the same order, and the layout's
+placement step swaps the registers and stitches the chains.
 
-A stripe chain holds 5,056 to 5,066 registers (eight tile chains of 610 or
-611, and 88 or 89 row-end registers at each end), which is about 51 us per
-load at 100 MHz. These counts are those of the layout's scan stitching.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 12 24
+
+   * - Stripe registers
+     - Count
+     - Clock in func
+     - Clock in test
+     - On the chains
+   * - West row-end registers
+     - 1,058
+     - ``core_clk``
+     - phase 3
+     - yes
+   * - East row-end registers
+     - 1,058
+     - ``core_clk``
+     - phase 0
+     - yes
+   * - APB registers
+     - 81
+     - ``apb_clk``
+     - phase 3
+     - yes
+   * - Configuration, core reset and bus reset synchronizers
+     - 36
+     - ``core_clk``
+     - phase 3
+     - yes
+   * - APB reset synchronizer
+     - 2
+     - ``apb_clk``
+     - phase 3
+     - no, asynchronous clear
+   * - TAP
+     - 46
+     - ``tck``
+     - ``tck``
+     - no, asynchronous clear
+   * - ``test_mode`` synchronizer and phase divider
+     - 4
+     - ``tck``
+     - ``tck``
+     - no, they make the phases
+
+No scan flip-flop of the kit has an asynchronous clear, so the APB reset
+synchronizer and the TAP stay plain. Each scanned synchronizer's first stage
+passes the chain straight to its own second stage, so that it feeds nothing
+but that stage in every mode and no chain ends on it.
+
+In the test modes the APB registers, the synchronizers and the west registers
+all run on phase 3, but through clock muxes of their own, and the channel
+tree reaches its registers some hundreds of picoseconds after the APB tree.
+The APB lockup latch is transparent while the APB clock is low, so the
+synchronizers behind it receive the chain's bit half a period after the APB
+registers' edge.
+
+In func two hops of each chain cross between ``apb_clk`` and ``core_clk``:
+from the last west register into the first APB register, and from the APB
+lockup latch into the first synchronizer. With ``scan_en`` low the receiving
+register ignores both. The second falls under the configuration crossing's
+bound of one core period without a hold check, and the functional
+constraints give the first the same bound, from the west row-end registers
+to the APB registers only, which no functional path joins. Both hops are
+timed on phase 3 in the shift mode.
+
+A stripe chain holds 5,064 to 5,077 registers (eight tile chains of 610 or
+611, 88 or 89 row-end registers at each end, 6 or 7 APB registers and 2 or 4
+synchronizer registers), which is about 51 us per load at 100 MHz. A chain
+inverts where it holds an odd number of the stripe's own scan flip-flops,
+that is, seven APB registers. These counts are those of the layout's scan
+stitching.
 
 Changing scan_en
 ----------------
@@ -941,10 +1007,10 @@ north edges lie 3 um inside the die, which leaves rows for the port buffers.
 The bus crosses each plain channel straight from pin to pin. ``core_clk``
 enters the north edge over the plain channel between columns 1 and 2,
 straight above the middle of the spine channel. The other APB, clock, reset
-and test pins (116) sit on the west edge, centred on the spine channel. At
-the bus pins' spacing, about 10 per um on M4 and M6, they take about 11 um,
-a little more than the channel, and spread into the unused edge beside the
-bus pins of each row.
+and test pins (104) sit on the west edge, centred on the spine channel.
+Alternating between M4 and M6, two tracks apart on each, they take 6.5 um of
+the channel's 10 um. The twelve ``scan_out`` pins sit on the east edge in the
+same way, beside the east row-end registers in which every chain ends.
 
 Each column's clock mux sits in the spine channel at the column's centre and
 drives the clock pins of both tiles of the column, which face it across the

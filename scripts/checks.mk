@@ -112,7 +112,10 @@ endif
 # stripe scan chains, through the tile netlist
 # The stripe's synthesized netlist chains the tiles directly, with no own
 # flops and no lockup latch. STRIPE_UNSTITCHED=1 accepts that.
+# STRIPE_SIM_NETLIST simulates another netlist against the chains traced in
+# STRIPE_SCAN_NETLIST, such as one with a link cut.
 STRIPE_SCAN_NETLIST ?= $(STRIPE_FINAL_NETLIST)
+STRIPE_SIM_NETLIST ?= $(STRIPE_SCAN_NETLIST)
 STRIPE_UNSTITCHED ?=
 STRIPE_SCAN_EXPECT ?=
 STRIPE_CHAINS_RUN := $(CHECKS)/stripe/scan/chains
@@ -127,13 +130,13 @@ chains-stripe:
 
 # stripe scan shift, entered from the pins
 scan-sim-stripe:
-	$(call require,$(STRIPE_SCAN_NETLIST) $(TILE_CHECK_NETLIST) $(CHECK_CELL_MODELS))
+	$(call require,$(sort $(STRIPE_SCAN_NETLIST) $(STRIPE_SIM_NETLIST)) $(TILE_CHECK_NETLIST) $(CHECK_CELL_MODELS))
 	@rm -rf $(STRIPE_SCAN_RUN) && mkdir -p $(STRIPE_SCAN_RUN)
 	cp $(STRIPE_SCAN_NETLIST) $(STRIPE_SCAN_RUN)/traced_stripe.v
 	cp $(TILE_CHECK_NETLIST) $(STRIPE_SCAN_RUN)/traced_tile.v
 	$(call stripe_chains,$(STRIPE_SCAN_RUN)/traced_stripe.v,$(STRIPE_SCAN_RUN)/traced_tile.v,$(STRIPE_SCAN_RUN))
 	$(call sim_copy,$(STRIPE_SCAN_RUN)/traced_tile.v,$(STRIPE_SCAN_RUN)/rename_tile.v)
-	$(call sim_copy,$(STRIPE_SCAN_RUN)/traced_stripe.v,$(STRIPE_SCAN_RUN)/rename_stripe.v)
+	$(call sim_copy,$(if $(filter $(STRIPE_SCAN_NETLIST),$(STRIPE_SIM_NETLIST)),$(STRIPE_SCAN_RUN)/traced_stripe.v,$(STRIPE_SIM_NETLIST)),$(STRIPE_SCAN_RUN)/rename_stripe.v)
 	{ printf '%s\n' $(STRIPE_SCAN_EXPECT); cat $(STRIPE_SCAN_RUN)/expected.args; printf '%s\n' rtl/rename_pkg.sv $(CHECK_CELL_MODELS) \
 	  $(STRIPE_SCAN_RUN)/rename_tile.v $(STRIPE_SCAN_RUN)/rename_stripe.v tb/scan/rename_stripe_scan_tb.sv; } > $(STRIPE_SCAN_RUN)/files.f
 	start=$$(date +%s); $(call CHECK_SIM,$(STRIPE_SCAN_RUN)/files.f,rename_stripe_scan_tb,$(STRIPE_SCAN_RUN)/sim.log) \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -11,6 +12,50 @@ from scan_chains import BUFFER, INVERTER, LOCKUP, SCAN_FLOP, build_loads, reache
 
 TILE_ORDER = (0, 4, 1, 5, 2, 6, 3, 7)
 PORT = '<port>'
+CLOCK_GATE = re.compile(r'^ICGx\d')
+SCANNED = ('u_apb_regs.*', 'g_config*', 'u_core_reset_sync.*', 'u_bus_reset_sync.*', 'u_row[01]_west*', 'u_row[01]_east*')
+SYNC_STAGE = re.compile(r'^(.*)\.(first_stage|data_out)\$')
+
+# Segments of a stitched chain, in the order they come from scan_in.
+WEST, APB, APB_LATCH, SYNC, LATCH, TILES, EAST = range(7)
+SEGMENTS = ('west register', 'APB register', 'APB lockup latch', 'synchronizer', 'lockup latch', 'tile',
+            'east register')
+
+
+def segment_of(name):
+    """Segment of an own scan flop or lockup latch, by its name."""
+    if name.startswith('scan_lockup_apb_'):
+        return APB_LATCH
+    if name.startswith('scan_lockup_'):
+        return LATCH
+    if name.startswith('u_apb_regs.'):
+        return APB
+    if SYNC_STAGE.match(name):
+        return SYNC
+    if re.match(r'u_row[01]_west', name):
+        return WEST
+    if re.match(r'u_row[01]_east', name):
+        return EAST
+    return None
+
+
+def clock_root(netlist, drivers, net):
+    """The net behind a clock pin's buffers, inverters and clock gates."""
+    for _ in range(256):
+        net = netlist.net(net)
+        if net not in drivers:
+            return net
+        name, pin = drivers[net]
+        master, pins = netlist.cells[name]
+        if BUFFER.match(master) or INVERTER.match(master):
+            net = pins.get('A')
+        elif CLOCK_GATE.match(master):
+            net = pins.get('CLK')
+        else:
+            return net
+        if net is None:
+            return None
+    return None
 
 
 def declared_widths(text):
@@ -206,12 +251,24 @@ def main():
             print(f'FAIL  {failure}')
         return 1
 
+    # registers that the chains must pass, with no plain flop left among them
+    if not arguments.unstitched:
+        plain_flops = sorted(name for name, (master, _) in netlist.cells.items()
+                             if re.match(r'^(DFF|SDF)', master) and not SCAN_FLOP.match(master)
+                             and any(fnmatch.fnmatchcase(name, pattern) for pattern in SCANNED))
+        if plain_flops:
+            failures.append(f'{len(plain_flops)} registers to be scanned are plain flops, such as '
+                            f'{" ".join(plain_flops[:5])}')
+        strays = sorted(name for name in flops if segment_of(name) is None)
+        if strays:
+            failures.append(f'{len(strays)} own scan flops belong to no chain segment, such as {" ".join(strays[:5])}')
+
     # stripe chains
     chains = []
     seen = {}
     for j in range(arguments.chains):
-        west, east, passed = [], [], []
-        latch = None
+        segments = {segment: [] for segment in range(len(SEGMENTS))}
+        at = WEST
         inversions = 0
         problem = None
         net = f'scan_in[{j}]'
@@ -232,72 +289,107 @@ def main():
                     problem = f'{last} reaches {pin}'
                 break
             master, pins = netlist.cells[name]
-            if SCAN_FLOP.match(master):
+            if SCAN_FLOP.match(master) or LOCKUP.match(master):
+                segment = segment_of(name)
+                if segment is None or (SCAN_FLOP.match(master) and segment in (APB_LATCH, LATCH)):
+                    problem = f'{name} belongs to no chain segment'
+                    break
                 if name in seen:
                     problem = f'{name} already on chain {seen[name]}'
                     break
                 seen[name] = j
-                if latch and not passed:
-                    problem = f'own flop {name} between the lockup latch and the tiles'
+            else:
+                if pin != f'scan_in[{j}]':
+                    problem = f'{last} enters {name} on {pin}'
                     break
-                (east if passed else west).append(name)
+                segment = TILES
+            if segment < at:
+                problem = f'{SEGMENTS[segment]} {name} after {SEGMENTS[at]} {last}'
+                break
+            if segment in (APB_LATCH, LATCH) and segments[segment]:
+                problem = f'second {SEGMENTS[segment]} {name}'
+                break
+            at = segment
+            segments[segment].append(name)
 
+            # A synchronizer's first stage must pass the chain to its own second stage, or it would feed more.
+            first = SYNC_STAGE.match(last)
+            if first and first.group(2) == 'first_stage' and not name.startswith(first.group(1) + '.data_out$'):
+                problem = f'synchronizer first stage {last} passes the chain to {name}, not to its second stage'
+                break
+
+            if SCAN_FLOP.match(master):
                 # the flop stores SI and drives only QN, so each one inverts
                 inversions += 1
                 if not reaches_port(netlist, drivers, pins.get('SE'), 'scan_en'):
                     failures.append(f'chain {j}: SE of {name} is not driven by scan_en through buffers')
                 net = pins.get('QN')
             elif LOCKUP.match(master):
-                if latch or passed:
-                    problem = f'second lockup latch {name}'
-                    break
-                latch = name
                 net = pins.get('Q')
             else:
-                if pin != f'scan_in[{j}]':
-                    problem = f'{last} enters {name} on {pin}'
-                    break
-                if east:
-                    problem = f'own flops between {passed[-1]} and {name}'
-                    break
-                if name in passed or len(passed) == len(expected_tiles):
+                if name in segments[TILES][:-1] or len(segments[TILES]) > len(expected_tiles):
                     problem = f'{name} passed twice'
                     break
-                passed.append(name)
                 inversions += tile_chains[j][1]
                 net = pins.get(f'scan_out[{j}]')
             if net is None:
                 problem = f'{name} drives no net'
             last = name
 
+        # each lockup latch runs on the clock of the registers that launch into it
+        if problem is None and not arguments.unstitched:
+            for latch_segment, source_segment in ((APB_LATCH, APB), (LATCH, SYNC)):
+                if not segments[latch_segment] or not segments[source_segment]:
+                    continue
+                latch_name = segments[latch_segment][0]
+                source = segments[source_segment][-1]
+                latch_root = clock_root(netlist, drivers, netlist.cells[latch_name][1].get('CLK'))
+                source_root = clock_root(netlist, drivers, netlist.cells[source][1].get('CLK'))
+                if latch_root is None or latch_root != source_root:
+                    problem = (f'{latch_name} is clocked from {latch_root}, and {source} of its domain from '
+                               f'{source_root}')
+                    break
+
         if problem is None:
-            if passed != expected_tiles:
-                problem = 'tiles in the order ' + ' '.join(passed) + ', not ' + ' '.join(expected_tiles)
-            elif not arguments.unstitched and latch is None:
-                problem = 'no lockup latch before the tiles'
-            elif not arguments.unstitched and latch != f'scan_lockup_{j}':
-                problem = f'lockup latch is {latch}, not scan_lockup_{j}'
-            elif not arguments.unstitched and not west + east:
-                problem = 'no own flop (only a netlist before stitching may have none)'
+            apb_latch = segments[APB_LATCH][0] if segments[APB_LATCH] else None
+            latch = segments[LATCH][0] if segments[LATCH] else None
+            if segments[TILES] != expected_tiles:
+                problem = 'tiles in the order ' + ' '.join(segments[TILES]) + ', not ' + ' '.join(expected_tiles)
+            elif arguments.unstitched:
+                pass
+            elif latch != f'scan_lockup_{j}':
+                problem = f'lockup latch before the tiles is {latch}, not scan_lockup_{j}'
+            elif not segments[APB]:
+                problem = 'no APB register'
+            elif apb_latch != f'scan_lockup_apb_{j}':
+                problem = f'lockup latch after the APB registers is {apb_latch}, not scan_lockup_apb_{j}'
+            elif not segments[WEST] or not segments[EAST]:
+                problem = 'no west or no east register (only a netlist before stitching may have none)'
         if problem:
             failures.append(f'chain {j}: {problem}')
-        chains.append((j, west, east, latch, 8 * tile_chains[j][0], inversions % 2))
+        chains.append((j, segments, 8 * tile_chains[j][0], inversions % 2))
 
-    print(f'{"chain":>5}  {"west":>5}  {"east":>5}  {"tiles":>6}  {"total":>6}  {"inverting":>9}  lockup latch')
+    print(f'{"chain":>5}  {"west":>5}  {"apb":>4}  {"sync":>4}  {"east":>5}  {"tiles":>6}  {"total":>6}  '
+          f'{"inverting":>9}  lockup latches')
     lengths = []
-    for j, west, east, latch, tile_flops, parity in chains:
-        total = len(west) + len(east) + tile_flops
+    for j, segments, tile_flops, parity in chains:
+        own = [len(segments[segment]) for segment in (WEST, APB, SYNC, EAST)]
+        total = sum(own) + tile_flops
         lengths.append(total)
-        print(f'{j:>5}  {len(west):>5}  {len(east):>5}  {tile_flops:>6}  {total:>6}  '
-              f'{"yes" if parity else "no":>9}  {latch or "-"}')
+        latches = ' '.join(segments[APB_LATCH] + segments[LATCH]) or '-'
+        print(f'{j:>5}  {own[0]:>5}  {own[1]:>4}  {own[2]:>4}  {own[3]:>5}  {tile_flops:>6}  {total:>6}  '
+              f'{"yes" if parity else "no":>9}  {latches}')
 
     mean = sum(lengths) / len(lengths)
     spread = max(lengths) - min(lengths)
     limit = arguments.balance * mean
-    print(f'info  {sum(lengths)} flops on chains ({len(seen)} own), lengths {min(lengths)} to {max(lengths)}, '
-          f'mean {mean:.1f}, spread {spread} ({100 * spread / mean if mean else 0:.2f}% of the mean)')
+    own_flops = sum(1 for name in seen if name in flops)
+    print(f'info  {sum(lengths)} flops on chains ({own_flops} own: '
+          + ', '.join(f'{sum(len(c[1][s]) for c in chains)} {SEGMENTS[s]}s' for s in (WEST, APB, SYNC, EAST))
+          + f'), lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f}, spread {spread} '
+          f'({100 * spread / mean if mean else 0:.2f}% of the mean)')
 
-    if len(seen) != len(flops):
+    if own_flops != len(flops):
         missing = sorted(flops - set(seen))
         failures.append(f'{len(missing)} own scan flops on no chain, such as {" ".join(missing[:5])}')
     if spread > limit:
@@ -306,20 +398,21 @@ def main():
     if arguments.plusargs and not failures:
         with open(arguments.plusargs, 'w') as handle:
             handle.write(f'+chains={arguments.chains}\n')
-            for (j, _, _, _, _, parity), length in zip(chains, lengths):
+            for (j, _, _, parity), length in zip(chains, lengths):
                 handle.write(f'+length{j}={length}\n+invert{j}={parity}\n')
     if arguments.order and not failures:
         with open(arguments.order, 'w') as handle:
-            for j, west, east, latch, _, _ in chains:
-                handle.write(f'{j} ' + ' '.join(west + ([latch] if latch else []) + expected_tiles + east) + '\n')
+            for j, segments, _, _ in chains:
+                order = [name for segment in range(len(SEGMENTS)) for name in segments[segment]]
+                handle.write(f'{j} ' + ' '.join(order) + '\n')
 
     for failure in failures:
         print(f'FAIL  {failure}')
     if failures:
         print(f'FAIL  {len(failures)} scan chain problems')
         return 1
-    print(f'pass  {arguments.chains} chains traced from scan_in through the tiles to scan_out, balanced within '
-          f'{100 * arguments.balance:.0f}% of the mean')
+    print(f'pass  {arguments.chains} chains traced from scan_in through the APB registers, synchronizers and tiles '
+          f'to scan_out, balanced within {100 * arguments.balance:.0f}% of the mean')
     return 0
 
 

@@ -9,13 +9,13 @@ gds = "build/rename_stripe/final.gds"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each stripe chain enters the first tile through a lockup latch on the channel clock, open while it is low, so that the tile registers, clocked later by their own tree, still see the last channel register's old value"
+reason = "each stripe chain leaves its APB registers through a lockup latch on the APB clock (scan_lockup_apb_*) and enters the first tile through one on the channel clock (scan_lockup_*). Each is open while its clock is low, so that the registers after it, clocked later by the channel's phase 3 tree in the test modes or by the tiles' own tree, still see the old value of the register before it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the row-end registers become scan flops and are stitched into the chains after placement, with a lockup latch ahead of the first tile; the RTL chains the tiles straight from scan_in to scan_out. With scan_en low a tile's scan_in reaches only the SI pins of its scan flops and its lockup latches, which drive nothing but its scan_out, as the tile's own equivalence check with scan_en held low shows, so the tiles' scan inputs are held in the comparison"
+reason = "the row-end registers, the APB registers and the channel synchronizers become scan flops and are stitched into the chains after placement, with a lockup latch after each chain's APB registers and one ahead of the first tile; the RTL chains the tiles straight from scan_in to scan_out. With scan_en low every scan flop loads D and the latches drive only scan inputs. A tile's scan_in reaches only the SI pins of its scan flops and its lockup latches, which drive nothing but its scan_out, as the tile's own equivalence check with scan_en held low shows, so the tiles' scan inputs are held in the comparison"
 
 [[mode]]
 name = "func"

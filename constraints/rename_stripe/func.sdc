@@ -50,7 +50,8 @@ set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" apb_p*]
 
 # configuration crossing
 # ELIM_EN and ZERO_EN bits leave APB registers and enter two-register synchronizers on core_clk, one bit each. The
-# path is bounded by one core period and has no hold check.
+# path is bounded by one core period and has no hold check. The same bound covers each chain's hop from its APB
+# lockup latch into its first synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
@@ -66,3 +67,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # stripe alike, so setup on the hops is left to the shift mode. Hold is kept.
 set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Each chain passes from its west row-end registers into its APB registers, a hop from core_clk to apb_clk. With
+# scan_en low the APB register loads D and ignores it, and the shift mode times the hop on phase 3. Like the
+# configuration crossing, it is bounded by one core period and has no hold check. No functional path runs from a
+# west row-end register to an APB register.
+set west_registers [get_cells {u_row0_west.* u_row1_west.*}]
+set apb_registers [get_cells u_apb_regs.*]
+set_max_delay $core_period -ignore_clock_latency -from $west_registers -to $apb_registers
+set_false_path -hold -from $west_registers -to $apb_registers

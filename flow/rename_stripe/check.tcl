@@ -144,7 +144,7 @@ check {![llength $misplaced]} "no stripe cell on a tile or in a plain channel ([
 # pins
 # tile<N>_ ports lie on the north edge (row 0) or south edge (row 1) straight out from their tile's pin, bus ports
 # on the west and east edges beside their end tiles' bus pins, core_clk on the north edge over the plain channel
-# between columns 1 and 2, and the rest on the west edge of the spine channel.
+# between columns 1 and 2, the scan outputs on the east edge of the spine channel and the rest on its west edge.
 proc pin_box {bterm} {
   set bpin [lindex [$bterm getBPins] 0]
   if {$bpin eq ""} {
@@ -212,7 +212,7 @@ foreach bterm [$block getBTerms] {
       lappend off_tile $name
     }
   } else {
-    set wanted west
+    set wanted [expr {[string match scan_out* $name] ? "east" : "west"}]
     if {$y < $spine_low || $y > $spine_high} {
       lappend off_tile $name
     }

@@ -227,7 +227,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # clock, reset, apb and test pins
-# These go on the west edge of the spine channel, alternating M4 and M6 at two tracks each.
+# These go on the west edge of the spine channel, alternating M4 and M6 at two tracks each. The scan outputs go on the
+# east edge in the same way, since every chain ends in the east row-end registers.
 set spine_low 0
 set spine_high $die_height
 dict for {number inst} $tiles {
@@ -238,43 +239,55 @@ dict for {number inst} $tiles {
     set spine_low [expr {max($spine_low, [um [$box yMax]])}]
   }
 }
-set spine_names {}
-foreach pattern {core_clk core_rst_n bus_rst_n apb_clk apb_rst_n apb_p* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*} {
-  set matched {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend matched [$bterm getName]
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    foreach name [lsort -dictionary $matched] {
+      if {$name ni $names} {
+        lappend names $name
+      }
     }
   }
-  foreach name [lsort -dictionary $matched] {
-    if {$name ni $spine_names} {
-      lappend spine_names $name
+  return $names
+}
+
+proc place_in_spine {names x} {
+  global spine_low spine_high dbu
+  set middle [expr {round(($spine_low + $spine_high) / 2 * $dbu)}]
+  set count [llength $names]
+  foreach layer {M4 M6} share [list [expr {($count + 1) / 2}] [expr {$count / 2}]] {
+    lassign [track_pattern [[ord::get_db_tech] findLayer $layer] y] start tracks pitch
+    set first [expr {$start + $pitch * round(($middle - ($share - 1) * $pitch - $start) / double($pitch))}]
+    set positions {}
+    for {set slot 0} {$slot < $share} {incr slot} {
+      lappend positions [expr {$first + 2 * $pitch * $slot}]
     }
+    dict set slots $layer $positions
+  }
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
+    set y [um [lindex [dict get $slots $layer] [expr {$index / 2}]]]
+    if {$y < $spine_low + 0.5 || $y > $spine_high - 0.5} {
+      error "$name at y $y lies outside the spine channel"
+    }
+    if {$name ne "core_clk"} {
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    incr index
   }
 }
-set middle [expr {round(($spine_low + $spine_high) / 2 * $dbu)}]
-set count [llength $spine_names]
-foreach layer {M4 M6} share [list [expr {($count + 1) / 2}] [expr {$count / 2}]] {
-  lassign [track_pattern [[ord::get_db_tech] findLayer $layer] y] start tracks pitch
-  set first [expr {$start + $pitch * round(($middle - ($share - 1) * $pitch - $start) / double($pitch))}]
-  set positions {}
-  for {set slot 0} {$slot < $share} {incr slot} {
-    lappend positions [expr {$first + 2 * $pitch * $slot}]
-  }
-  dict set slots $layer $positions
-}
-set index 0
-foreach name $spine_names {
-  set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
-  set y [um [lindex [dict get $slots $layer] [expr {$index / 2}]]]
-  if {$y < $spine_low + 0.5 || $y > $spine_high - 0.5} {
-    error "$name at y $y lies outside the spine channel"
-  }
-  if {$name ne "core_clk"} {
-    place_pin -pin_name $name -layer $layer -location [list 0.0 $y] -force_to_die_boundary
-  }
-  incr index
-}
+
+place_in_spine [ports_matching {core_clk core_rst_n bus_rst_n apb_clk apb_rst_n apb_p* tck trst_n tms tdi tdo test_mode \
+  scan_en scan_in*}] 0.0
+place_in_spine [ports_matching {scan_out*}] $die_width
 
 # core_clk enters the north edge over the plain channel between columns 1 and 2, straight above the middle of the
 # spine channel, where its trunk divides. Its slot on the west edge stays empty, so that the other pins keep theirs.

@@ -14,18 +14,29 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # scan flops
-# The row-end registers become the SDFH of the same drive and threshold, which has the same D, CLK and QN pins. The
-# APB registers stay plain, because a chain hop between them and the core_clk registers would be a crossing in the
-# functional mode. The synchronizers, the TAP and the phase divider stay plain too, so that every crossing keeps its
-# structure in every mode.
+# The row-end registers, the APB registers and the channel synchronizers become the SDFH of the same drive and
+# threshold, which has the same D, CLK and QN pins. The APB reset synchronizer and the TAP stay plain, because their
+# registers have an asynchronous reset, which no scan flop of the kit has. The test_mode synchronizer and the phase
+# divider make the scan clocks and stay plain too.
+set scan_scope {u_row[01]_[we]* u_apb_regs.* g_config* u_core_reset_sync.* u_bus_reset_sync.*}
+proc scanned {name} {
+  global scan_scope
+  foreach pattern $scan_scope {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFFHQNx[0-9])(_ASAP7_75t_[A-Z]+)$} $master -> plain flavour]} continue
-  if {![string match {u_row[01]_[we]*} [$inst getName]]} continue
   set name [$inst getName]
+  if {![scanned $name]} continue
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -65,37 +76,76 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan chains
-# Chain j runs from scan_in[j] through its share of the phase 3 west row-end registers, a lockup latch on
-# phase 3, chain j of the tiles in the order the RTL gives, and its share of the phase 0 east row-end registers, to
-# scan_out[j]. Each share is a band of consecutive heights, walked west to east.
+# Chain j runs from scan_in[j] through its share of the phase 3 west row-end registers, its share of the APB
+# registers, a lockup latch on the APB clock, its share of the channel synchronizers, a lockup latch on the channel
+# clock, chain j of the tiles in the order the RTL gives, and its share of the phase 0 east row-end registers, to
+# scan_out[j]. A row-end share is a band of consecutive heights walked west to east, and an APB or synchronizer share
+# a run along the spine.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc bands {insts} {
+proc split_shares {entries} {
   global scan_chains
-  set entries [lmap inst $insts { list {*}[centre $inst] [$inst getName] $inst }]
-  set entries [lsort -integer -decreasing -index 1 [lsort -index 2 $entries]]
   set count [llength $entries]
   set result {}
   for {set j 0} {$j < $scan_chains} {incr j} {
-    set band [lrange $entries [expr {$j * $count / $scan_chains}] [expr {($j + 1) * $count / $scan_chains - 1}]]
-    lappend result [lmap entry [lsort -integer -index 0 $band] { lindex $entry 3 }]
+    lappend result [lrange $entries [expr {$j * $count / $scan_chains}] [expr {($j + 1) * $count / $scan_chains - 1}]]
   }
   return $result
 }
 
+proc bands {insts} {
+  set entries [lmap inst $insts { list {*}[centre $inst] [$inst getName] $inst }]
+  set entries [lsort -integer -decreasing -index 1 [lsort -index 2 $entries]]
+  lmap band [split_shares $entries] { lmap entry [lsort -integer -index 0 $band] { lindex $entry 3 } }
+}
+
+proc runs {insts} {
+  set entries [lmap inst $insts { list {*}[centre $inst] [$inst getName] $inst }]
+  set entries [lsort -integer -index 0 [lsort -index 2 $entries]]
+  lmap run [split_shares $entries] { lmap entry $run { lindex $entry 3 } }
+}
+
+set apb_flops {}
 set west_flops {}
 set east_flops {}
+set sync_stages {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[string match {u_row[01]_east*} [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match u_apb_regs.* $name]} {
+    lappend apb_flops $inst
+  } elseif {[string match {u_row[01]_east*} $name]} {
     lappend east_flops $inst
-  } else {
+  } elseif {[string match {u_row[01]_west*} $name]} {
     lappend west_flops $inst
+  } elseif {[regexp {^(.*)\.(first_stage|data_out)\$} $name -> sync stage]} {
+    dict set sync_stages $sync $stage $inst
+  } else {
+    error "scan flop $name belongs to no chain share"
   }
 }
+
+# Each synchronizer's first stage passes the chain to its own second stage, so that it feeds nothing but that stage.
+set sync_firsts {}
+dict for {sync stages} $sync_stages {
+  if {[lsort [dict keys $stages]] ne {data_out first_stage}} {
+    error "synchronizer $sync has the stages [dict keys $stages]"
+  }
+  lappend sync_firsts [dict get $stages first_stage]
+}
+set sync_runs {}
+foreach run [runs $sync_firsts] {
+  set share {}
+  foreach first $run {
+    regexp {^(.*)\.first_stage\$} [$first getName] -> sync
+    lappend share $first [dict get $sync_stages $sync data_out]
+  }
+  lappend sync_runs $share
+}
+set apb_runs [runs $apb_flops]
 set west_bands [bands $west_flops]
 set east_bands [bands $east_flops]
 
@@ -115,31 +165,51 @@ proc thread {source flops} {
   return $source
 }
 
-# The latches hang on the channel clock, which the core reset synchronizer takes too.
-foreach inst [$block getInsts] {
-  if {[string match u_core_reset_sync.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    set channel_clock [[$inst findITerm CLK] getNet]
-    break
-  }
+proc lockup {name source clock} {
+  global block db lockup_latch
+  set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] $name]
+  [$latch findITerm D] connect $source
+  [$latch findITerm CLK] connect $clock
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return $latch
 }
+
+proc clock_net {pattern} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      return [[$inst findITerm CLK] getNet]
+    }
+  }
+  error "no register $pattern"
+}
+
+# The channel latches hang on the channel clock, which the core reset synchronizer takes too, and the APB latches on
+# the APB clock. In the test modes both clocks are phase 3, the channel tree later than the APB tree, and an APB latch
+# opens half a period after the APB registers' edge, which covers the synchronizers behind it.
+set channel_clock [clock_net u_core_reset_sync.*]
+set apb_clock [clock_net u_apb_regs.*]
 
 set first_tile [$block findInst u_tile0]
 set last_tile [$block findInst u_tile7]
-set lockup_master [$db findMaster $lockup_latch]
 for {set j 0} {$j < $scan_chains} {incr j} {
-  # west share and lockup latch ahead of the first tile
+  # west share, APB share and its lockup latch, and synchronizers ahead of the first tile
   set tile_in [$first_tile findITerm "scan_in\[$j\]"]
   set source [$tile_in getNet]
   $tile_in disconnect
   set source [thread $source [lindex $west_bands $j]]
-  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$j"]
-  [$latch findITerm D] connect $source
-  [$latch findITerm CLK] connect $channel_clock
-  set latch_out [odb::dbNet_create $block "scan_lockup_${j}_q"]
-  [$latch findITerm Q] connect $latch_out
-  $tile_in connect $latch_out
-  set pin [$tile_in getBBox]
-  $latch setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$pin yMin] - 2 * [$lockup_master getHeight]}]
+  set apb_share [lindex $apb_runs $j]
+  set apb_latch [lockup "scan_lockup_apb_$j" [thread $source $apb_share] $apb_clock]
+  $apb_latch setLocation {*}[centre [lindex $apb_share end]]
+  $apb_latch setPlacementStatus PLACED
+  set source [thread [[$apb_latch findITerm Q] getNet] [lindex $sync_runs $j]]
+
+  # The latch stands beside the synchronizer before it, up to 300 um east of the tile pin. Placed at the pin it had
+  # to borrow time in the functional mode, while the hop into the tile has half a period in every mode.
+  set latch [lockup "scan_lockup_$j" $source $channel_clock]
+  $tile_in connect [[$latch findITerm Q] getNet]
+  $latch setLocation {*}[centre [lindex $sync_runs $j end]]
   $latch setPlacementStatus PLACED
 
   # east share after the last tile, ahead of the scan_out port buffer
@@ -147,7 +217,8 @@ for {set j 0} {$j < $scan_chains} {incr j} {
   set port_buffer_in [lindex [$tile_out getITerms] [lsearch -exact [lmap iterm [$tile_out getITerms] { $iterm isInputSignal }] 1]]
   $port_buffer_in disconnect
   $port_buffer_in connect [thread $tile_out [lindex $east_bands $j]]
-  puts "chain $j: [llength [lindex $west_bands $j]] west and [llength [lindex $east_bands $j]] east flops"
+  puts "chain $j: [llength [lindex $west_bands $j]] west, [llength $apb_share] APB,\
+    [llength [lindex $sync_runs $j]] synchronizer and [llength [lindex $east_bands $j]] east flops"
 }
 
 # scan enable tree
@@ -173,15 +244,17 @@ proc drive_with_buffer {loads name} {
 
 set enable [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
 set enable [$enable getNet]
-foreach side {west east} {
+foreach {side shares} [list west $west_bands apb $apb_runs sync $sync_runs east $east_bands] {
   for {set j 0} {$j < $scan_chains} {incr j} {
     set leaves {}
-    set share [lindex [set ${side}_bands] $j]
+    set share [lindex $shares $j]
     for {set first 0} {$first < [llength $share]} {incr first $scan_leaf_fanout} {
       set pins [lmap flop [lrange $share $first [expr {$first + $scan_leaf_fanout - 1}]] { $flop findITerm SE }]
       lappend leaves [drive_with_buffer $pins "scan_enable_${side}_${j}_[expr {$first / $scan_leaf_fanout}]"]
     }
-    [drive_with_buffer $leaves "scan_enable_${side}_$j"] connect $enable
+    if {[llength $leaves]} {
+      [drive_with_buffer $leaves "scan_enable_${side}_$j"] connect $enable
+    }
   }
 }
 
