@@ -86,7 +86,9 @@
       "+test=config",
       "+test=tap",
       "+test=scan",
-      "+test=workload"
+      "+test=workload",
+      "+test=capacity",
+      "+test=stall"
     ],
     "timescale": "1ns/1ps"
   },

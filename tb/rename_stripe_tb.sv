@@ -275,6 +275,14 @@ module rename_stripe_tb;
   int unsigned settled_after [TILES];
   int unsigned first_cycle_after_reset = 0;
 
+  // scripted groups, exact fills and ordered releases
+  group_t script [TILES][$];
+  int fill_left [TILES];
+  int unsigned fill_register [TILES];
+  int next_fresh_tag [TILES];
+  bit ascending_after_reset = 0;
+  logic [TAG_BITS-1:0] held_back [TILES][$];
+
   // statistics
   int unsigned groups_delivered [TILES];
   int unsigned groups_squashed [TILES];
@@ -365,6 +373,8 @@ module rename_stripe_tb;
     previous_serial[tile] = -1;
     settled_after[tile] = edge_number + 8;
     fresh[tile] = 1;
+    next_fresh_tag[tile] = ascending_after_reset ? ARCH_REGS : -1;
+    held_back[tile].delete();
   endfunction
 
   function automatic group_t make_group(int tile);
@@ -372,6 +382,11 @@ module rename_stripe_tb;
     int written [$];
     int branches;
     group = '0;
+    if (script[tile].size() > 0) begin
+      group = script[tile].pop_front();
+      group.serial = serial_count[tile]++;
+      return group;
+    end
     for (int slot = 0; slot < WIDTH; slot++) begin
       logic [REG_BITS-1:0] rd;
       logic [REG_BITS-1:0] rs1;
@@ -416,6 +431,13 @@ module rename_stripe_tb;
       end
     end
 
+    // exactly as many allocations as are left to fill, over every register in turn
+    if (fill_left[tile] > 0) begin
+      int ops = fill_left[tile] < WIDTH ? fill_left[tile] : WIDTH;
+      group = plain_group(tile, ops);
+      fill_left[tile] -= ops;
+    end
+
     // fixed head for the enable checks: x1 allocates, mv x2,x1, zero idiom on x3
     if (pattern) begin
       group.op_valid[2:0] = '1;
@@ -427,6 +449,27 @@ module rename_stripe_tb;
     end
     group.serial = serial_count[tile]++;
     return group;
+  endfunction
+
+  // ops allocating lanes 0 to ops-1, each writing the next register of the tile's rotation
+  function automatic group_t plain_group(int tile, int ops);
+    group_t group = '0;
+    for (int slot = 0; slot < ops; slot++) begin
+      group.op_valid[slot] = 1;
+      group.rd[REG_BITS*slot +: REG_BITS] = REG_BITS'(fill_register[tile] % (ARCH_REGS - 1) + 1);
+      group.rs1[REG_BITS*slot +: REG_BITS] = REG_BITS'(pick(0, ARCH_REGS - 1));
+      group.rs2[REG_BITS*slot +: REG_BITS] = REG_BITS'(pick(0, ARCH_REGS - 1));
+      fill_register[tile]++;
+    end
+    return group;
+  endfunction
+
+  function automatic void set_op(ref group_t group, input int slot, bit move, int rd, int rs1, int rs2);
+    group.op_valid[slot] = 1;
+    group.move[slot] = move;
+    group.rd[REG_BITS*slot +: REG_BITS] = REG_BITS'(rd);
+    group.rs1[REG_BITS*slot +: REG_BITS] = REG_BITS'(rs1);
+    group.rs2[REG_BITS*slot +: REG_BITS] = REG_BITS'(rs2);
   endfunction
 
   function automatic logic [TAG_BITS-1:0] lookup(int tile, group_t group, int slot, logic [REG_BITS-1:0] register,
@@ -716,6 +759,12 @@ module rename_stripe_tb;
         if (fresh[tile] && dst != TAG_BITS'(ARCH_REGS + allocated))
           report_error($sformatf("tile %0d edge %0d slot %0d: first group after reset took tag %0d, expected %0d", tile, edge_number, slot,
                                  dst, ARCH_REGS + allocated));
+        if (next_fresh_tag[tile] >= 0) begin
+          if (int'(dst) != next_fresh_tag[tile])
+            report_error($sformatf("tile %0d edge %0d slot %0d: tag %0d allocated where tags since the reset ascend to %0d", tile, edge_number,
+                                   slot, dst, next_fresh_tag[tile]));
+          next_fresh_tag[tile] = int'(dst) + 1;
+        end
         allocated++;
         tags_allocated[tile]++;
       end
@@ -955,7 +1004,8 @@ module rename_stripe_tb;
 
     for (int tile = 0; tile < TILES; tile++) begin
       // decode: a group offered stays until it is taken
-      if (!offering[tile] && traffic_on[tile] && (hold_in_reset || chance(dec_rate))) begin
+      if (!offering[tile] && (script[tile].size() > 0 || fill_left[tile] > 0 ||
+                              (traffic_on[tile] && (hold_in_reset || chance(dec_rate))))) begin
         offered[tile] = make_group(tile);
         offering[tile] = 1;
       end
@@ -1403,6 +1453,121 @@ module rename_stripe_tb;
     drain();
   endtask
 
+  function automatic bit tile_settled(int tile);
+    foreach (pending[tile][index])
+      if (!pending[tile][index].wrong_path)
+        return 0;
+    return !offering[tile] && script[tile].size() == 0 && fill_left[tile] == 0;
+  endfunction
+
+  // With retirement held, groups that allocate exactly the tags with no mapping left must all commit,
+  // and then every tag below NUM_PREGS holds a mapping. A tag that leaked stalls the last group, and
+  // one freed while still mapped is caught when it is allocated again.
+  task automatic fill_exact(string label);
+    int expected [TILES];
+    int unsigned allocated_before [TILES];
+    bit settled;
+    retire_hold = 1;
+    wait_core(4);
+    for (int tile = 0; tile < TILES; tile++) begin
+      expected[tile] = 0;
+      for (int tag = 1; tag < NUM_PREGS; tag++)
+        if (tag_count[tile][tag] == 0)
+          expected[tile]++;
+      allocated_before[tile] = tags_allocated[tile];
+      fill_left[tile] = expected[tile];
+    end
+    last_delivery = edge_number;
+    do begin
+      wait_core(1);
+      settled = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        settled &= tile_settled(tile);
+    end while (!settled && edge_number - last_delivery < 40);
+    for (int tile = 0; tile < TILES; tile++) begin
+      int unsigned taken = tags_allocated[tile] - allocated_before[tile];
+      fill_left[tile] = 0;
+      if (taken != expected[tile])
+        report_error($sformatf("tile %0d: %s fill allocated %0d of the %0d free tags", tile, label, taken, expected[tile]));
+      for (int tag = 1; tag < NUM_PREGS; tag++)
+        if (tag_count[tile][tag] == 0)
+          report_error($sformatf("tile %0d: tag %0d still free after the %s fill", tile, tag, label));
+    end
+    $display("%s fill: %0d free tags in tile 0 at edge %0d", label, expected[0], edge_number);
+  endtask
+
+  // prev tags of every op that has not retired, in ascending order
+  function automatic void retire_all(int tile, output logic [TAG_BITS-1:0] tags [$]);
+    tags.delete();
+    while (retiring[tile].size() > 0) begin
+      retire_t entry = retiring[tile].pop_front();
+      if (entry.has_dest && entry.prev != 0)
+        tags.push_back(entry.prev);
+    end
+    tags.sort();
+  endfunction
+
+  // Releases go out ten a cycle in ascending order, so every lane carries tags of every segment,
+  // while the tags with the given two low bits stay mapped until release_held.
+  function automatic void release_sorted(int tile, int hold_low);
+    logic [TAG_BITS-1:0] tags [$];
+    retire_all(tile, tags);
+    foreach (tags[index])
+      if (hold_low >= 0 && int'(tags[index][1:0]) == hold_low)
+        held_back[tile].push_back(tags[index]);
+      else
+        release_queue[tile].push_back(tags[index]);
+  endfunction
+
+  function automatic void release_held(int tile);
+    while (held_back[tile].size() > 0)
+      release_queue[tile].push_back(held_back[tile].pop_front());
+  endfunction
+
+  task automatic wait_releases();
+    bit empty;
+    int cycles = 0;
+    do begin
+      wait_core(1);
+      empty = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        empty &= release_queue[tile].size() == 0;
+      cycles++;
+    end while (!empty && cycles < 100);
+    wait_core(6);
+  endtask
+
+  // A group of ten allocations waits in A with no tag free while a group of one waits behind it.
+  // Tags then come back one a cycle, so the list holds fewer than ten for several cycles.
+  task automatic starve_list();
+    logic [TAG_BITS-1:0] tags [TILES][$];
+    int unsigned delivered_before [TILES];
+    for (int tile = 0; tile < TILES; tile++) begin
+      delivered_before[tile] = groups_delivered[tile];
+      script[tile].push_back(plain_group(tile, WIDTH));
+      script[tile].push_back(plain_group(tile, 1));
+    end
+    wait_core(16);
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (groups_delivered[tile] != delivered_before[tile])
+        report_error($sformatf("tile %0d: a group committed with no tag free", tile));
+      retire_all(tile, tags[tile]);
+    end
+    for (int cycle = 0; cycle < 14; cycle++) begin
+      for (int tile = 0; tile < TILES; tile++)
+        if (tags[tile].size() > 0)
+          release_queue[tile].push_back(tags[tile].pop_front());
+      wait_core(1);
+    end
+    for (int tile = 0; tile < TILES; tile++)
+      while (tags[tile].size() > 0)
+        release_queue[tile].push_back(tags[tile].pop_front());
+    wait_releases();
+    for (int tile = 0; tile < TILES; tile++)
+      if (groups_delivered[tile] != delivered_before[tile] + 2)
+        report_error($sformatf("tile %0d: %0d of the two starved groups delivered", tile, groups_delivered[tile] - delivered_before[tile]));
+  endtask
+
   function automatic int unsigned total_groups();
     int unsigned total = 0;
     for (int tile = 0; tile < TILES; tile++)
@@ -1651,6 +1816,141 @@ module rename_stripe_tb;
         report_error($sformatf("tile %0d: checkpoints used %b", tile, checkpoints_used[tile]));
   endtask
 
+  // every tag taken, its count dropped and taken again, with a core reset while all are taken
+  task automatic test_capacity();
+    core_start();
+    ren_ready_rate = 100;
+    ascending_after_reset = 1;
+    for (int tile = 0; tile < TILES; tile++)
+      next_fresh_tag[tile] = ARCH_REGS;
+    fill_exact("first");
+    ascending_after_reset = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      next_fresh_tag[tile] = -1;
+    starve_list();
+
+    // Every tag whose two low bits are 2 stays mapped while the others are released and taken again.
+    // The tags mapped at the end of a fill are the highest it took, so they are released in a second round.
+    for (int tile = 0; tile < TILES; tile++)
+      release_sorted(tile, 2);
+    wait_releases();
+    fill_exact("held-back");
+    for (int tile = 0; tile < TILES; tile++)
+      release_sorted(tile, 2);
+    wait_releases();
+    fill_exact("second held-back");
+    for (int tile = 0; tile < TILES; tile++) begin
+      release_sorted(tile, -1);
+      release_held(tile);
+    end
+    wait_releases();
+    fill_exact("refill");
+
+    // core reset with no tag free, then every tag again in ascending order
+    ascending_after_reset = 1;
+    core_rst_n = 0;
+    wait_core(3);
+    core_rst_n = 1;
+    wait_core(4);
+    fill_exact("after-reset");
+    ascending_after_reset = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      next_fresh_tag[tile] = -1;
+      release_sorted(tile, -1);
+    end
+    wait_releases();
+    retire_hold = 0;
+  endtask
+
+  // x and y are written by the first group, and x's tag is then shared by two moves
+  function automatic void stall_round(int tile, int round);
+    int register [WIDTH];
+    group_t group;
+    for (int index = 0; index < WIDTH; index++)
+      register[index] = (round * 11 + index * 3) % (ARCH_REGS - 1) + 1;
+    group = '0;
+    for (int slot = 0; slot < WIDTH; slot++)
+      set_op(group, slot, 0, register[slot], pick(0, ARCH_REGS - 1), pick(0, ARCH_REGS - 1));
+    script[tile].push_back(group);
+
+    // group 1: two moves onto x
+    group = '0;
+    set_op(group, 0, 1, register[2], register[0], 0);
+    set_op(group, 1, 1, register[3], register[0], 0);
+    script[tile].push_back(group);
+
+    // group 2, held in A: a move onto x that must allocate, two onto y that are eliminated
+    group = '0;
+    set_op(group, 2, 1, register[4], register[0], 0);
+    set_op(group, 3, 1, register[5], register[1], 0);
+    set_op(group, 4, 1, register[6], register[1], 0);
+    script[tile].push_back(group);
+
+    // group 3, held behind it: a move onto y that must allocate, lanes 3 and 4 with no source
+    group = '0;
+    set_op(group, 2, 1, register[7], register[1], 0);
+    set_op(group, 3, 0, register[8], 0, 0);
+    set_op(group, 4, 0, register[9], 0, 0);
+    script[tile].push_back(group);
+  endfunction
+
+  // a move in lane 4 eliminated onto a register of the group before, then a chain from lane 7 on a
+  // register read from the table, which must be eliminated twice
+  function automatic void chain_round(int tile, int round);
+    int register [WIDTH];
+    group_t group;
+    for (int index = 0; index < WIDTH; index++)
+      register[index] = (round * 11 + index * 3) % (ARCH_REGS - 1) + 1;
+    group = '0;
+    for (int slot = 0; slot < WIDTH; slot++)
+      set_op(group, slot, 0, register[slot], pick(0, ARCH_REGS - 1), pick(0, ARCH_REGS - 1));
+    script[tile].push_back(group);
+
+    group = '0;
+    set_op(group, 4, 1, register[2], register[0], 0);
+    script[tile].push_back(group);
+
+    group = '0;
+    set_op(group, 7, 1, register[3], register[1], 0);
+    if (round % 2 == 0)
+      set_op(group, 8, 1, register[4], register[3], 0);
+    else
+      set_op(group, 8, 0, register[5], 0, 0);
+    set_op(group, 9, 1, register[6], register[3], 0);
+    script[tile].push_back(group);
+  endfunction
+
+  task automatic test_stall();
+    int unsigned allowances_before;
+    core_start();
+    dec_rate = 100;
+    ren_ready_rate = 100;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int count = 0; count < 3; count++)
+        script[tile].push_back(plain_group(tile, WIDTH));
+    wait_core(12);
+
+    // consecutive groups with no stall, judged against the allowance
+    allowances_before = allowances_checked;
+    for (int round = 0; round < 8; round++) begin
+      for (int tile = 0; tile < TILES; tile++)
+        chain_round(tile, round);
+      wait_core(12);
+    end
+    if (allowances_checked - allowances_before < 8 * TILES * 3)
+      report_error($sformatf("stall: only %0d allowances judged in the chain rounds", allowances_checked - allowances_before));
+
+    // the output storage fills with the first two groups and the third waits in A
+    for (int round = 0; round < 8; round++) begin
+      ren_ready_rate = 0;
+      for (int tile = 0; tile < TILES; tile++)
+        stall_round(tile, round + 3);
+      wait_core(18);
+      ren_ready_rate = 100;
+      wait_core(10);
+    end
+  endtask
+
   task automatic test_tap();
     #3;
     trst_n = 1;
@@ -1853,6 +2153,8 @@ module rename_stripe_tb;
       releases_offered[tile] = 0;
       last_ready_low[tile] = 0;
       first_transfer_after_reset[tile] = 0;
+      fill_left[tile] = 0;
+      fill_register[tile] = 0;
       groups_delivered[tile] = 0;
       groups_squashed[tile] = 0;
       tags_allocated[tile] = 0;
@@ -1919,7 +2221,7 @@ module rename_stripe_tb;
     latency_bound = 0;
     hold_in_reset = 0;
 
-    core_clock_on = test_name inside {"bus", "apb_reset", "core_reset", "bus_reset", "config", "workload"};
+    core_clock_on = test_name inside {"bus", "apb_reset", "core_reset", "bus_reset", "config", "workload", "capacity", "stall"};
     apb_clock_on = core_clock_on || test_name == "apb";
     tck_clock_on = test_name inside {"tap", "workload"};
     #0.1;
@@ -1935,6 +2237,8 @@ module rename_stripe_tb;
       "bus_reset": test_bus_reset();
       "config": test_config();
       "workload": test_workload();
+      "capacity": test_capacity();
+      "stall": test_stall();
       "tap": test_tap();
       "scan": test_scan();
       default: report_error($sformatf("no run named %s", test_name));

@@ -2413,6 +2413,41 @@ package rename_tile_bench_pkg;
       end
       settle();
 
+      // Ten moves eliminated onto ten tags at count 1, each tag released at
+      // the commit edge. Ten rotations of the release lanes pair every lane
+      // with every slot.
+      for (int k = 0; k < WIDTH; k++) begin
+        tag_t roots [WIDTH];
+        g = empty_group();
+        for (int i = 0; i < WIDTH; i++)
+          alu(g, i, 1 + i, 0, 0);
+        serial = send(g);
+        settle();
+        for (int i = 0; i < WIDTH; i++)
+          roots[i] = outputs[serial].dst[i];
+        g = empty_group();
+        for (int i = 0; i < WIDTH; i++)
+          mv(g, i, 11 + i, 1 + i);
+        serial = send(g);
+        e = expect_group(serial, $sformatf("ten eliminations with their tags released %0d lanes on", k));
+        e.eliminated = 10'b1111111111;
+        wait_taken(serial);
+        transfer_edge = taken_at[serial];
+        e.head_cycle = transfer_edge + 4;
+        for (int l = 0; l < WIDTH; l++) begin
+          forced_release_tags.push_back(roots[(l + WIDTH - k) % WIDTH]);
+          sink.skip_release[roots[(l + WIDTH - k) % WIDTH]]++;
+        end
+        forced_release_cycle = transfer_edge + 3;
+        while (cycle < forced_release_cycle)
+          step();
+      end
+      g = empty_group();
+      for (int i = 0; i < WIDTH; i++)
+        alu(g, i, 1 + i, 0, 0);
+      void'(send(g));
+      settle();
+
       // A core reset with every tag allocated, so that no free tag is left in
       // the picker's view. The reset alone must bring back the segment ranks.
       sink.releases_enabled = 1'b0;
@@ -2530,21 +2565,25 @@ package rename_tile_bench_pkg;
 
       // A group of m runs the list down to m or m + 1 tags. Ten tags
       // released one edge after its transfer reach the list behind them at
-      // the edge before its commit.
+      // the edge before its commit. Released at the commit edge instead,
+      // they find the list down to zero or one entry.
       for (int m = 1; m <= WIDTH; m++)
-        for (int spare = 0; spare < 2; spare++) begin
-          hold_free_at(m + spare);
-          if (sink.release_queue.size() < WIDTH)
-            fail("bench: fewer than ten tags waiting to be released");
-          serial = send(writing_group(m));
-          wait_taken(serial);
-          taken = taken_at[serial];
-          e = expect_group(serial, $sformatf("%0d allocations from a list of %0d", m, m + spare));
-          e.head_cycle = taken + 4;
-          release_queued(WIDTH);
-          forced_release_cycle = taken + 1;
-          wait_delivered(serial);
-        end
+        for (int spare = 0; spare < 2; spare++)
+          for (int late = 0; late < 2; late++) begin
+            hold_free_at(m + spare);
+            if (sink.release_queue.size() < WIDTH)
+              fail("bench: fewer than ten tags waiting to be released");
+            serial = send(writing_group(m));
+            wait_taken(serial);
+            taken = taken_at[serial];
+            e = expect_group(serial, $sformatf("%0d allocations from a list of %0d", m, m + spare));
+            e.head_cycle = taken + 4;
+            release_queued(WIDTH);
+            forced_release_cycle = taken + 1 + 2 * late;
+            wait_delivered(serial);
+            while (cycle < forced_release_cycle)
+              step();
+          end
       sink.releases_enabled = 1'b1;
       settle();
 
