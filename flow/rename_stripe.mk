@@ -102,8 +102,14 @@ $(STRIPE_BUILD)/stamps/route: $(STRIPE_BUILD)/5_test_hold.odb $(STRIPE_FLOW)/rou
 $(STRIPE_BUILD)/6_route.odb: $(STRIPE_BUILD)/stamps/route
 	$(call stripe_step,route,6_route)
 
+# hold repair on the extracted routed wires, as a stage of its own
+$(STRIPE_BUILD)/stamps/eco: $(STRIPE_BUILD)/6_route.odb $(STRIPE_FLOW)/eco.tcl $(STRIPE_LAYOUT_COMMON) FORCE
+	$(call stripe_stamp,$(PNR_RUN) $(HOLD_ARGS))
+$(STRIPE_BUILD)/6_eco.odb: $(STRIPE_BUILD)/stamps/eco
+	$(call stripe_step,eco,6_eco)
+
 STRIPE_FINAL := $(addprefix $(STRIPE_BUILD)/final,.odb .def .v)
-$(STRIPE_FINAL) &: $(STRIPE_BUILD)/6_route.odb $(STRIPE_FLOW)/finish.tcl $(STRIPE_LAYOUT_COMMON)
+$(STRIPE_FINAL) &: $(STRIPE_BUILD)/6_eco.odb $(STRIPE_FLOW)/finish.tcl $(STRIPE_LAYOUT_COMMON)
 	$(call stripe_step,finish,7_finish)
 stripe-route: $(STRIPE_FINAL) $(call stripe_reports,final)
 	@cat $(patsubst %.rpt,%.summary,$(call stripe_reports,final))

@@ -1,5 +1,5 @@
 source flow/rename_stripe/settings.tcl
-load_stage 6_route ss
+load_stage 6_eco ss
 
 # Netlist readers refuse a net that has the name of an instance, which the tree and repair buffers can give, so
 # such nets are renamed.

@@ -53,6 +53,38 @@ puts "scan flops: $swapped"
 # global placement
 global_placement -timing_driven -density $place_density
 
+# channel registers
+# The synchronizers hang on column 0's clock mux, whose tree is balanced to its farthest sink. Left where the placer
+# puts them, those of columns 2 and 3 sat 420 um east of the mux, which put the whole column and the west row ends
+# 80 ps after the other tiles. Their spread along the spine is scaled to end 20 um past its middle, about 320 um from
+# the mux, where the reset synchronizers still reach every tile. A fence did not serve, because the placer then kept
+# every other cell out of it.
+set dbu [$block getDbUnitsPerMicron]
+set first_tile [[$block findInst u_tile0] getBBox]
+set second_tile [[$block findInst u_tile1] getBBox]
+set third_tile [[$block findInst u_tile2] getBBox]
+set west [$first_tile xMin]
+set limit [expr {([$second_tile xMax] + [$third_tile xMin]) / 2 + round(20 * $dbu)}]
+set channel_registers {}
+set east $west
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {g_config*} $name] || [string match {u_core_reset_sync.*} $name] \
+    || [string match {u_bus_reset_sync.*} $name]} {
+    lappend channel_registers $inst
+    set east [expr {max($east, [lindex [$inst getLocation] 0])}]
+  }
+}
+if {$east > $limit} {
+  set scale [expr {double($limit - $west) / ($east - $west)}]
+  foreach inst $channel_registers {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$west + round(($x - $west) * $scale)}] $y
+  }
+}
+puts [format "channel registers: %d, east end %.1f um, held west of %.1f um" [llength $channel_registers] \
+  [expr {double($east) / $dbu}] [expr {double($limit) / $dbu}]]
+
 # port buffers at their pins
 # The placer's own repairs may take an input's buffer out again, which the second call puts back. The placer also sets a
 # buffer anywhere along its two-pin net, and left those of scan_out 290 um from their pins, while the port budgets
@@ -66,7 +98,26 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
-  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set loads [[$bterm getNet] getITerms]
+  set buffer [[lindex $loads 0] getInst]
+  # The placer's repairs can split an input's net between two buffers (seen on trst_n). The first buffer stays as the
+  # port buffer and the other loads move behind it, which keeps the logic, since the buffer does not invert.
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] > 1} {
+    foreach iterm $loads {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+        break
+      }
+    }
+    set behind [[$buffer findITerm Y] getNet]
+    foreach iterm $loads {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $behind
+      }
+    }
+    puts "[$bterm getName]: [expr {[llength $loads] - 1}] more loads moved behind [$buffer getName]"
+  }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set master [$buffer getMaster]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]

@@ -79,9 +79,9 @@ set clock_leaf_layers {M4 M5}
 # margin: padding those that met it narrowly took 4,400 cells on global routes where six ends missed.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 10
-# Extraction took up to 18 ps of hold from the global routes' estimate, at inputs of the column 0 tiles, whose clock
-# pins lie latest.
-set route_hold_margin 15
+# Extraction took up to 18 ps of hold from the global routes' estimate at inputs of the column 0 tiles, and 22 ps at
+# north inputs of tile 1 at FF once the channel registers moved west.
+set route_hold_margin 25
 # In the test modes the APB registers reach the synchronizers across 340 ps of clock skew, which routing moved by up to
 # 30 ps from the placement estimate, so their hold repair keeps a wider margin.
 set test_hold_margin 40
