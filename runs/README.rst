@@ -111,6 +111,26 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 2,174
      - `stripe_clock_distribution`_
+   * - tile-release-path
+     - tile
+     - routing and stream-out
+     - 13.8
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 11,078
+     - `free_list_release_path`_, `closure_build`_
+   * - stripe-closure
+     - stripe
+     - routing, hold repair on routed wires and stream-out
+     - 54.8
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 2,438
+     - `stripe_full_scan`_, `closure_build`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -121,6 +141,9 @@ markers. A dash means the stage did not produce the figure.
 .. _stripe_scan_stitch: stripe_scan_stitch.rst
 .. _stripe_second_signoff: stripe_second_signoff.rst
 .. _stripe_clock_distribution: stripe_clock_distribution.rst
+.. _free_list_release_path: free_list_release_path.rst
+.. _stripe_full_scan: stripe_full_scan.rst
+.. _closure_build: closure_build.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_ and `tile_mutants`_.
