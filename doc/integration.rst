@@ -63,22 +63,25 @@ writes from the stripe's final DEF. The edges carry these pins:
      - Layers
      - Groups
    * - north
-     - 2,580
+     - 2,581
      - M3, M5
-     - ``tile0_*`` to ``tile3_*``, 645 each
+     - ``tile0_*`` to ``tile3_*``, 645 each, and ``core_clk`` on M5 at
+       x 411.5 um, over the plain channel between columns 1 and 2
    * - south
      - 2,580
      - M3, M5
      - ``tile4_*`` to ``tile7_*``, 645 each
    * - west
-     - 1,175
+     - 1,162
      - M4, M6
-     - ``row0_bus_in_*`` and ``row1_bus_in_*``, 529 each, and 117 clock,
-       reset, APB, TAP and scan pins between y 102.34 and 109.66 um
+     - ``row0_bus_in_*`` and ``row1_bus_in_*``, 529 each, and 104 reset,
+       APB, TAP, test and ``scan_in`` pins and two clocks between y 102.35
+       and 109.65 um
    * - east
-     - 1,058
+     - 1,070
      - M4, M6
-     - ``row0_bus_out_*`` and ``row1_bus_out_*``, 529 each
+     - ``row0_bus_out_*`` and ``row1_bus_out_*``, 529 each, and the twelve
+       ``scan_out`` pins between y 105.66 and 106.34 um
 
 Each ``tile<N>_`` pin lies on the die edge straight out from the tile pin
 that it serves, on the same layer, and alternates between M3 and M5. Along
@@ -99,22 +102,22 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Pin (west edge)
+     - Pin
      - Period
      - Modes
      - Drives
    * - ``core_clk``
-     - M4, y 103.212 um
+     - north edge, M5, x 411.504 um
      - 1.176 ns (850 MHz)
      - func
      - tiles, row-end registers, reset and configuration synchronizers
    * - ``apb_clk``
-     - M6, y 102.480 um
+     - west edge, M6, y 102.848 um
      - 10 ns
      - func
      - APB slave and configuration registers
    * - ``tck``
-     - M4, y 107.340 um
+     - west edge, M4, y 107.616 um
      - 2.5 ns
      - all
      - TAP, ``test_mode`` synchronizer, phase divider
