@@ -180,18 +180,22 @@ flat-timing:
 	test $$status = 0
 
 # Timed shift and capture of the routed stripe under the tester rule for
-# scan_en, on one corner's delays from each level's own parasitics. The
+# scan_en, on each corner's delays from each level's own parasitics. ASAP7
+# has one set of extraction rules, so the sign-off writes one SPEF under
+# every corner's name and the corners differ in their Liberty alone. Every
 # timed run must give the zero-delay run's scan_out from the capture on.
 # SCAN_EN_TESTER=together changes scan_en with scan_in and never stops tck,
 # which the rule forbids, and must fail.
 SCAN_EN_RUN := $(CHECKS)/stripe/scan_en
-SCAN_EN_CORNER ?= ss
+SCAN_EN_CORNER ?=
+SCAN_EN_CORNERS ?= $(or $(SCAN_EN_CORNER),ss ff)
 SCAN_EN_TESTER ?= rule
-SCAN_EN_UNLOAD ?= 700
+SCAN_EN_UNLOAD ?=
 SCAN_EN_START ?= 3
 SCAN_EN_TB := rename_stripe_scan_en_tb
-scan_en_libs = $(if $(filter ff,$(SCAN_EN_CORNER)),$(FF_LIBS),$(SS_LIBS))
-scan_en_tile_view = $(TILE_BUILD)/views/rename_tile_$(SCAN_EN_CORNER).lib
+scan_en_libs = $(call corner_libs,$(shell echo $(1) | tr a-z A-Z))
+scan_en_tile_view = $(TILE_BUILD)/views/rename_tile_$(1).lib
+scan_en_inputs = $(call stripe_final_spef,$(1)) $(call tile_final_spef,$(1)) $(call scan_en_tile_view,$(1)) $(call scan_en_libs,$(1))
 
 # The kit models the RVT cells alone, as for the netlists, and the stripe's
 # file drops the tile's own timing model, which the tile's file replaces.
@@ -204,10 +208,24 @@ define scan_en_sdf_copy
 	  { print }' $(1) | sed -E 's/(CELLTYPE "[A-Za-z0-9]+_ASAP7_75t_)(SL|L)"/\1R"/' > $(2)
 endef
 
-.PHONY: scan-en-sim-stripe
-scan-en-sim-stripe:
-	$(call require,$(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(call stripe_final_spef,$(SCAN_EN_CORNER)) \
-	  $(call tile_final_spef,$(SCAN_EN_CORNER)) $(scan_en_tile_view) $(scan_en_libs) $(CHECK_CELL_MODELS))
+# Fails unless the SDF was written at the voltage of the corner's Liberty.
+define scan_en_sdf_voltage
+	@volts=$$(zcat -f $(firstword $(2)) | sed -n 's/^ *nom_voltage *: *\([0-9.]*\).*/\1/p' | head -1); \
+	written=$$(sed -n 's/^ *(VOLTAGE \([0-9.]*\):.*/\1/p' $(1) | head -1); \
+	awk -v lib="$$volts" -v sdf="$$written" 'BEGIN { exit !(lib != "" && sdf != "" && lib + 0 == sdf + 0) }' \
+	  || { echo "FAIL  $(1) written at '$$written' V, the Liberty of its corner is at '$$volts' V"; exit 1; }; \
+	echo "info  $(1) written at $$written V, as $(notdir $(firstword $(2)))"
+endef
+
+# The unload runs 32 periods past the longest chain, so that every
+# register's capture reaches scan_out and the unload's own bits follow it.
+.PHONY: scan-en-sim-stripe scan-en-zero-stripe $(SCAN_EN_CORNERS:%=scan-en-sim-stripe-%)
+scan-en-sim-stripe: $(SCAN_EN_CORNERS:%=scan-en-sim-stripe-%)
+	@echo "PASS  scan_en under the tester rule: timed runs at $(SCAN_EN_CORNERS) equal to zero delay, logs $(SCAN_EN_RUN)/*/timed.log"
+
+scan-en-zero-stripe:
+	$(call require,$(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(CHECK_CELL_MODELS) \
+	  $(foreach corner,$(SCAN_EN_CORNERS),$(call scan_en_inputs,$(corner))))
 	@rm -rf $(SCAN_EN_RUN) && mkdir -p $(SCAN_EN_RUN)
 	cp $(STRIPE_FINAL_NETLIST) $(SCAN_EN_RUN)/traced_stripe.v
 	cp $(TILE_FINAL_NETLIST) $(SCAN_EN_RUN)/traced_tile.v
@@ -215,34 +233,39 @@ scan-en-sim-stripe:
 	$(call sim_copy,$(SCAN_EN_RUN)/traced_tile.v,$(SCAN_EN_RUN)/rename_tile.v)
 	$(call sim_copy,$(SCAN_EN_RUN)/traced_stripe.v,$(SCAN_EN_RUN)/rename_stripe.v)
 
-# delays, one session a level
-	LEVEL=rename_tile CORNER=$(SCAN_EN_CORNER) LIBS="$(scan_en_libs)" CHECK_THREADS=$(CHECK_THREADS) \
-	  NETLIST=$(SCAN_EN_RUN)/traced_tile.v SPEF=$(call tile_final_spef,$(SCAN_EN_CORNER)) SDF=$(SCAN_EN_RUN)/tile_written.sdf \
-	  $(CHECK_PNR_RUN) scripts/scan_sdf.tcl > $(SCAN_EN_RUN)/sdf_tile.log 2>&1 || { tail -5 $(SCAN_EN_RUN)/sdf_tile.log; exit 1; }
-	LEVEL=rename_stripe CORNER=$(SCAN_EN_CORNER) LIBS="$(scan_en_libs)" MACRO_LIBS=$(scan_en_tile_view) CHECK_THREADS=$(CHECK_THREADS) \
-	  NETLIST=$(SCAN_EN_RUN)/traced_stripe.v SPEF=$(call stripe_final_spef,$(SCAN_EN_CORNER)) SDF=$(SCAN_EN_RUN)/stripe_written.sdf \
-	  $(CHECK_PNR_RUN) scripts/scan_sdf.tcl > $(SCAN_EN_RUN)/sdf_stripe.log 2>&1 || { tail -5 $(SCAN_EN_RUN)/sdf_stripe.log; exit 1; }
-	$(call scan_en_sdf_copy,$(SCAN_EN_RUN)/tile_written.sdf,$(SCAN_EN_RUN)/rename_tile.sdf)
-	$(call scan_en_sdf_copy,$(SCAN_EN_RUN)/stripe_written.sdf,$(SCAN_EN_RUN)/rename_stripe.sdf)
-	rm $(SCAN_EN_RUN)/tile_written.sdf $(SCAN_EN_RUN)/stripe_written.sdf
-
-# one full load, one capture and an unload, first without delays
+# one full load, one capture and an unload, without delays
 	load=$$(sed -n 's/^+length[0-9]*=//p' $(SCAN_EN_RUN)/expected.args | sort -n | tail -1); test -n "$$load" || exit 1; \
-	for run in zero timed; do \
-	  tester=rule; test $$run = timed && tester=$(SCAN_EN_TESTER); \
-	  { printf '%s\n' +load=$$load +unload=$(SCAN_EN_UNLOAD) +tester=$$tester +stream=$(SCAN_EN_RUN)/$$run.txt; \
-	    test $$run = timed && echo +reference=$(SCAN_EN_RUN)/zero.txt; \
-	    printf '%s\n' rtl/rename_pkg.sv $(CHECK_CELL_MODELS) $(SCAN_EN_RUN)/rename_tile.v $(SCAN_EN_RUN)/rename_stripe.v \
-	      tb/scan/$(SCAN_EN_TB).sv; } > $(SCAN_EN_RUN)/$$run.f; \
-	done
+	unload=$(or $(SCAN_EN_UNLOAD),$$((load + 32))); \
+	{ printf '%s\n' +load=$$load +unload=$$unload; cat $(SCAN_EN_RUN)/expected.args; } > $(SCAN_EN_RUN)/shift.args; \
+	echo "load $$load periods, unload $$unload"
+	{ cat $(SCAN_EN_RUN)/shift.args; printf '%s\n' +tester=rule +stream=$(SCAN_EN_RUN)/zero.txt \
+	  rtl/rename_pkg.sv $(CHECK_CELL_MODELS) $(SCAN_EN_RUN)/rename_tile.v $(SCAN_EN_RUN)/rename_stripe.v \
+	  tb/scan/$(SCAN_EN_TB).sv; } > $(SCAN_EN_RUN)/zero.f
 	start=$$(date +%s); $(call CHECK_START_SIM,$(SCAN_EN_RUN)/zero.f,$(SCAN_EN_TB),$(SCAN_EN_RUN)/zero.log,$(SCAN_EN_START)) \
 	  || { tail -25 $(SCAN_EN_RUN)/zero.log; exit 1; }; echo "zero-delay simulation: $$(($$(date +%s) - start)) s"
 	$(call sim_verdict,$(SCAN_EN_RUN)/zero.log,SCAN_EN)
-	start=$$(date +%s); $(call CHECK_TIMED_SIM,$(SCAN_EN_RUN)/timed.f,$(SCAN_EN_TB),$(SCAN_EN_RUN)/timed.log,$(SCAN_EN_START), \
-	  dut=$(SCAN_EN_RUN)/rename_stripe.sdf $(foreach tile,0 1 2 3 4 5 6 7,dut.u_tile$(tile)=$(SCAN_EN_RUN)/rename_tile.sdf), \
-	  $(SCAN_EN_RUN)/violations.txt) || { grep -v '^\[sdf\]' $(SCAN_EN_RUN)/timed.log | tail -25; exit 1; }; \
-	  echo "timed simulation, $(SCAN_EN_CORNER) corner, tester $(SCAN_EN_TESTER): $$(($$(date +%s) - start)) s"
-	$(call sim_verdict,$(SCAN_EN_RUN)/timed.log,SCAN_EN)
-	@echo "PASS  scan_en under the tester rule: timed $(SCAN_EN_CORNER) run equal to zero delay, log $(SCAN_EN_RUN)/timed.log"
+
+# delays, one session a level, and the same shift timed
+$(SCAN_EN_CORNERS:%=scan-en-sim-stripe-%): scan-en-sim-stripe-%: scan-en-zero-stripe
+	@rm -rf $(SCAN_EN_RUN)/$* && mkdir -p $(SCAN_EN_RUN)/$*
+	LEVEL=rename_tile CORNER=$* LIBS="$(call scan_en_libs,$*)" CHECK_THREADS=$(CHECK_THREADS) \
+	  NETLIST=$(SCAN_EN_RUN)/traced_tile.v SPEF=$(call tile_final_spef,$*) SDF=$(SCAN_EN_RUN)/$*/tile_written.sdf \
+	  $(CHECK_PNR_RUN) scripts/scan_sdf.tcl > $(SCAN_EN_RUN)/$*/sdf_tile.log 2>&1 || { tail -5 $(SCAN_EN_RUN)/$*/sdf_tile.log; exit 1; }
+	LEVEL=rename_stripe CORNER=$* LIBS="$(call scan_en_libs,$*)" MACRO_LIBS=$(call scan_en_tile_view,$*) CHECK_THREADS=$(CHECK_THREADS) \
+	  NETLIST=$(SCAN_EN_RUN)/traced_stripe.v SPEF=$(call stripe_final_spef,$*) SDF=$(SCAN_EN_RUN)/$*/stripe_written.sdf \
+	  $(CHECK_PNR_RUN) scripts/scan_sdf.tcl > $(SCAN_EN_RUN)/$*/sdf_stripe.log 2>&1 || { tail -5 $(SCAN_EN_RUN)/$*/sdf_stripe.log; exit 1; }
+	$(call scan_en_sdf_voltage,$(SCAN_EN_RUN)/$*/tile_written.sdf,$(call scan_en_libs,$*))
+	$(call scan_en_sdf_voltage,$(SCAN_EN_RUN)/$*/stripe_written.sdf,$(call scan_en_libs,$*))
+	$(call scan_en_sdf_copy,$(SCAN_EN_RUN)/$*/tile_written.sdf,$(SCAN_EN_RUN)/$*/rename_tile.sdf)
+	$(call scan_en_sdf_copy,$(SCAN_EN_RUN)/$*/stripe_written.sdf,$(SCAN_EN_RUN)/$*/rename_stripe.sdf)
+	rm $(SCAN_EN_RUN)/$*/tile_written.sdf $(SCAN_EN_RUN)/$*/stripe_written.sdf
+	{ cat $(SCAN_EN_RUN)/shift.args; printf '%s\n' +tester=$(SCAN_EN_TESTER) +stream=$(SCAN_EN_RUN)/$*/timed.txt \
+	  +reference=$(SCAN_EN_RUN)/zero.txt rtl/rename_pkg.sv $(CHECK_CELL_MODELS) $(SCAN_EN_RUN)/rename_tile.v \
+	  $(SCAN_EN_RUN)/rename_stripe.v tb/scan/$(SCAN_EN_TB).sv; } > $(SCAN_EN_RUN)/$*/timed.f
+	start=$$(date +%s); $(call CHECK_TIMED_SIM,$(SCAN_EN_RUN)/$*/timed.f,$(SCAN_EN_TB),$(SCAN_EN_RUN)/$*/timed.log,$(SCAN_EN_START), \
+	  dut=$(SCAN_EN_RUN)/$*/rename_stripe.sdf $(foreach tile,0 1 2 3 4 5 6 7,dut.u_tile$(tile)=$(SCAN_EN_RUN)/$*/rename_tile.sdf), \
+	  $(SCAN_EN_RUN)/$*/violations.txt) || { grep -v '^\[sdf\]' $(SCAN_EN_RUN)/$*/timed.log | tail -25; exit 1; }; \
+	  echo "timed simulation, $* corner, tester $(SCAN_EN_TESTER): $$(($$(date +%s) - start)) s"
+	$(call sim_verdict,$(SCAN_EN_RUN)/$*/timed.log,SCAN_EN)
 
 include scripts/integration.mk

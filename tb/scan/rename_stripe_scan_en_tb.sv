@@ -22,6 +22,7 @@ module rename_stripe_scan_en_tb;
   localparam int TILES = 8;
   localparam real TCK_HALF = 1.25;
   localparam real SCAN_EN_SETTLE = 10.0;
+  localparam int TRAILER = 32;
 
   logic core_clk;
   logic core_rst_n;
@@ -48,6 +49,8 @@ module rename_stripe_scan_en_tb;
 
   int load_periods;
   int unload_periods;
+  int length [CHAINS];
+  bit invert [CHAINS];
   bit together;
   string stream_name;
   string reference_name;
@@ -55,9 +58,12 @@ module rename_stripe_scan_en_tb;
 
   bit [30:0] lfsr [CHAINS];
   logic [CHAINS-1:0] seen [$];
+  logic [CHAINS-1:0] sent [$];
   int clock_errors;
   int unknown;
   int mismatches;
+  int trailer_errors;
+  int partial;
 
   int tck_edge;
   int rises [TILES];
@@ -110,6 +116,7 @@ module rename_stripe_scan_en_tb;
       tck_cycle();
       if (edge_index == 1) begin
         for (int j = 0; j < CHAINS; j++) scan_in[j] = next_bit(j);
+        sent.push_back(scan_in);
         if (together) scan_en = scan_en_now;
       end
     end
@@ -119,6 +126,39 @@ module rename_stripe_scan_en_tb;
       else if (rise_edge[n] != 3 - n % 4)
         clock_error($sformatf("period %0d: tile %0d clock rose at edge %0d, not %0d", m, n, rise_edge[n], 3 - n % 4));
     end
+  endtask
+
+  // Register k from scan_out holds its capture at scan_out before period
+  // load + 1 + k. A chain of n registers is unloaded end to end when the
+  // bits sent from period load + 1 on follow its capture n periods later,
+  // and TRAILER of them must arrive to tell that from chance.
+  task automatic check_unload();
+    int shown;
+    int trailer;
+    for (int j = 0; j < CHAINS; j++) begin
+      trailer = unload_periods + 1 - length[j];
+      if (trailer < TRAILER) begin
+        shown = unload_periods + 1 < length[j] ? unload_periods + 1 : length[j];
+        $display("chain %0d: the unload shows the capture of the last %0d of its %0d registers, with %0d bits behind",
+                 j, shown, length[j], trailer > 0 ? trailer : 0);
+        partial++;
+        continue;
+      end
+      for (int i = 0; i < trailer; i++) begin
+        logic expected;
+        expected = sent[load_periods + 1 + i][j] ^ invert[j];
+        if (seen[load_periods + 1 + length[j] + i][j] !== expected) begin
+          if (trailer_errors < 20)
+            $display("chain %0d: before period %0d scan_out is %b, the unload sent %b %0d periods before",
+                     j, load_periods + 1 + length[j] + i, seen[load_periods + 1 + length[j] + i][j],
+                     expected, length[j]);
+          trailer_errors++;
+        end
+      end
+    end
+    if (partial == 0 && trailer_errors == 0)
+      $display("unload of %0d periods: the capture of every register of the %0d chains reached scan_out, followed by the unload's own bits",
+               unload_periods, CHAINS);
   endtask
 
   task automatic compare(string name);
@@ -177,6 +217,15 @@ module rename_stripe_scan_en_tb;
       $finish;
     end
     together = tester == "together";
+    for (int j = 0; j < CHAINS; j++) begin
+      int value;
+      if (!$value$plusargs($sformatf("length%0d=%%d", j), length[j]) ||
+          !$value$plusargs($sformatf("invert%0d=%%d", j), value)) begin
+        $error("SCAN_EN FAIL no traced length or inversion for chain %0d", j);
+        $finish;
+      end
+      invert[j] = value[0];
+    end
     if (!$value$plusargs("reference=%s", reference_name)) reference_name = "";
     stream = $fopen(stream_name, "w");
     if (stream == 0) begin
@@ -187,6 +236,8 @@ module rename_stripe_scan_en_tb;
     clock_errors = 0;
     unknown = 0;
     mismatches = 0;
+    trailer_errors = 0;
+    partial = 0;
     tck_edge = -1;
 
     // power-up in func, core clocks stopped and the TAP held in reset
@@ -240,15 +291,18 @@ module rename_stripe_scan_en_tb;
       for (int j = 0; j < CHAINS; j++)
         if ($isunknown(seen[m][j])) unknown++;
     $display("%0d periods recorded at %0t, %0d unknown bits from the capture on", seen.size(), $time, unknown);
+    check_unload();
     if (reference_name != "") compare(reference_name);
 
-    if (clock_errors || unknown || mismatches)
-      $error("SCAN_EN FAIL %0d mismatches, %0d unknown bits, %0d clock errors", mismatches, unknown, clock_errors);
+    if (clock_errors || unknown || mismatches || trailer_errors)
+      $error("SCAN_EN FAIL %0d mismatches, %0d unknown bits, %0d clock errors, %0d unload bits out of place",
+             mismatches, unknown, clock_errors, trailer_errors);
     else if (reference_name != "")
-      $display("SCAN_EN PASS %0d chains, %0d periods from the capture on equal to %s", CHAINS,
-               seen.size() - load_periods, reference_name);
+      $display("SCAN_EN PASS %0d chains, %0d periods from the capture on equal to %s, %s", CHAINS,
+               seen.size() - load_periods, reference_name, partial ? "unloaded in part" : "unloaded end to end");
     else
-      $display("SCAN_EN PASS %0d chains, %0d periods recorded", CHAINS, seen.size());
+      $display("SCAN_EN PASS %0d chains, %0d periods recorded, %s", CHAINS, seen.size(),
+               partial ? "unloaded in part" : "unloaded end to end");
     $finish;
   end
 
