@@ -6,8 +6,16 @@ The plan was reviewed against the requirements before design work began.
 Concrete cases were worked through it step by step, and its budgets were
 recomputed. Each fault below was shown with a failing case and has a fix in
 the plan, or a reason for none, and a test or run that covers it. The last
-four rows were found on a later reading of the plan and are settled the same
-way.
+four rows before the closure were found on a later reading of the plan and
+are settled the same way. The last five rows cover the closure. The first was found by the
+bench run that holds the free pool at ten tags. The other four come from a
+review of the plan's closure changes (the release path, the stripe's clock
+entry, full scan and the corrected sizes) by a reviewer who had no part in
+them and read only the requirements and the changed plan. The same review
+worked through releases onto a nearly full list, a tag released at the edge
+of an elimination onto it, a tag in several release lanes, a reset in the
+middle of traffic and the scan hops between ``apb_clk`` and ``core_clk``, and
+found them to hold.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +213,50 @@ way.
      - the first synthesis record in the run records, the size check of the
        sign-off run (at most 1.5 times the locked 60,000)
 
+   * - The list holds a released tag only four edges after its release. With
+       ten tags free, half of them sit in the release pipeline, and a
+       ten-op group waits: 6.00 ops per cycle in the bench run that holds the
+       pool at ten free tags.
+     - high
+     - A tag released at an edge is appended to the list at that edge, ahead
+       of the picker's candidates, as far as the 20 entries allow after the
+       shift. The rest take the old path through the free vector. An
+       overflow means the list was full, so ten free tags always give ten
+       entries.
+     - testbench run ``ten_free`` (10.00 ops per cycle), the tile's checks
+       that every free tag is in exactly one of the list, the view and the
+       release register, and the placed and routed tile's timing
+   * - After the release path was added, the tile synthesizes to 69,784
+       cells and places at 58.9% of the core frozen for 52%.
+     - high
+     - Function is neither cut nor padded, and the outline stays frozen with
+       the RTL (the locked die area). The miss of the 52% utilization is
+       listed as open with its figure. The sign-off's size check allows 1.5
+       times the 60,000-cell ceiling.
+     - the closure build's reports, the size check of the sign-off run, the
+       open items
+   * - In capture the APB configuration registers and the first stages of
+       the configuration synchronizers are both on phase 3, and the APB
+       clock reaches its registers earlier than the channel's, so a first
+       stage could take the new value.
+     - medium
+     - The test modes keep hold checks on these paths, and the test-mode
+       hold stage pads them to a 40 ps margin. Nothing is declared false in
+       capture.
+     - shift and capture hold in the stripe's reports and sign-off timing
+   * - Figures of the plan were stale after the corrections (a 132 x 66 um
+       tile, a 567 x 148 um stripe, storage at 192 tags, the trunk's buffer
+       count and the tile offsets).
+     - low
+     - The plan gives the routed figures of the closure build.
+     - the closure build's run record
+   * - ``core_clk`` enters the north edge, which faces the row 0 cores, so
+       the chiplet must bring the clock in over the plain channel between
+       columns 1 and 2.
+     - low
+     - The integration notes state the entry point. Entry at the west pin
+       cost 109 ps more insertion through the channel.
+     - the integration notes, section Clocks
 Two figures of the plan were also corrected. The pipeline registers come to
 about 2,100 bits rather than 1,300. The allocate-stage loop has about 950 ps
 with RVT scan flip-flops rather than 1,000 ps, and the stall mux on its state

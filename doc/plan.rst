@@ -718,10 +718,9 @@ Storage
      - 529
      - 512 data, 16 control, valid
 
-The tile holds about 5,300 flip-flops. At about 0.36 um\ :sup:`2` for an RVT
-scan flip-flop they take about 1,900 um\ :sup:`2`, which leaves about
-2,600 um\ :sup:`2` for some 25,000 logic cells within the planned
-4,500 um\ :sup:`2`.
+The storage above was planned at 192 tags, about 5,300 flip-flops. At 160
+tags the synthesized tile holds 7,342 registers, because the pipeline and
+free-list registers came out larger than planned (see Cell counts).
 
 Tile area and outline
 ---------------------
@@ -750,9 +749,9 @@ figures are now the measured ones. Function was neither cut nor padded to
 meet the sheet.
 
 The tile's units below were each synthesized alone at the slow corner with
-``NUM_PREGS`` at 160 (``make unit-cells``). Their sum is about 3% under the
-flat synthesis, which keeps every register and optimizes across the unit
-boundaries. The free list and sharing counts grew by about 7,400 cells when a
+``NUM_PREGS`` at 160 (``make unit-cells``). Their sum is 66,684 cells, 4.4%
+under the flat synthesis, which keeps every register and optimizes across the
+unit boundaries, and which holds the output storage at its full width. The free list and sharing counts grew by about 7,400 cells when a
 released tag started to enter the pre-picked list at the edge its count
 reaches zero, which the throughput at ten free tags needs.
 
@@ -780,7 +779,8 @@ reaches zero, which the throughput at ten free tags needs.
    * - Checkpoint table (``rename_checkpoint``)
      - 8,282
      - 1,121.3
-   * - Output storage (``rename_output``)
+   * - Output storage (``rename_output``), alone at its default width of
+       one bit; in the tile it holds two entries of the renamed group
      - 26
      - 3.7
    * - Free list and picker (``rename_free_list``)
@@ -937,7 +937,7 @@ Stripe outline and channels
      - Size
      - Holds
    * - Tile
-     - 132 x 66 um, 8 placed
+     - 196.02 x 98.01 um, 8 placed
      - ``rename_tile``
    * - Plain channel between tiles of a row
      - 5 um wide, 3 per row
@@ -953,16 +953,15 @@ Stripe outline and channels
      - 3 um high, north and south
      - a buffer for each tile north port
 
-The stripe is 12 + 4 x 132 + 3 x 5 + 12 = 567 um wide and
-3 + 66 + 10 + 66 + 3 = 148 um high, 83,900 um\ :sup:`2` in all. Every channel
+The stripe is 12 + 4 x 196.02 + 3 x 5 + 12 = 823.08 um wide and
+3 + 98.01 + 10 + 98.01 + 3 = 212.02 um high, 174,509 um\ :sup:`2` in all
+(the routed channels are 5.0 um, 9.96 um and 11.95 to 12.04 um). Every channel
 between tiles is within the requirements' 10 um.
 
-The stripe's own 10,000 cells are mostly the 5,160 port buffers (8 x 645) and
-the 2,116 row-end registers (4 x 529), with their clock gates and the tree.
-The port buffers fill about 12% of their strips and the row-end registers
-about a quarter of their regions. The spine channel logic comes to about 200
-registers and 1,000 cells, well under 200 um\ :sup:`2` of the channel's
-5,430 um\ :sup:`2`.
+The stripe's own cells are mostly the 7,393 port buffers and the 2,116
+row-end registers (4 x 529), with their clock gates, the tree and the hold
+cells (see Cell counts). The spine channel logic comes to about 170
+registers.
 
 Power and IR drop
 -----------------
@@ -1023,14 +1022,18 @@ buffer beside the pin drives 105 um of M7 down to a buffer in the middle of
 the spine channel. From there the trunk runs on M6 along the channel to a
 buffer 100 um out on each side and on to one at the middle of each column
 pair, 200 um out, which drives both muxes of the pair 100 um away, so every
-mux sees the same latency. The seven buffers are BUFx16f SLVT, and the nets
+mux sees the same latency. The six buffers are BUFx16f SLVT, and the nets
 carry a rule of twice the width and spacing. Below the muxes the tree
 builder's branches hold the row-end registers and the channel logic to the
 mean of the tile registers, whose internal insertion (about 180 ps at SS) the
-tile views give. On the routed stripe the muxes switch at about 205 ps at SS,
-the tile clock pins at 233 to 244 ps, and the stripe's registers at 388 ps at
-SS and 261 ps at FF on average. The tile registers lie within +1 to +10 ps of
-that mean at SS and -1 to +4 ps at FF.
+tile views give. On the routed stripe of the closure build the tile clock
+pins switch at 228 to 255 ps at SS (late edge), and the stripe's own
+registers at 412.6 ps at SS and 272.6 ps at FF on average. The tile registers
+lie within -22.9 to -2.9 ps of that mean at SS and -10.0 to +2.4 ps at FF.
+Column 0, whose mux also clocks the west row ends and the channel
+registers, runs 10 to 20 ps later than the other columns. The channel
+registers are kept within about 320 um of that mux, because its tree is
+balanced to its farthest sink.
 
 The stripe routes signals to M7. M8 and M9 carry power only. M7 vertical
 straps land on the tiles' M6 straps, with M8 horizontal and M9 vertical
