@@ -259,7 +259,8 @@ ci-stripe: tile-views
 
 # sign-off of both levels from the sources, the tile first since the stripe's
 # levels check reads the tile's own run, each level's scan-shift power
-# configuration, and then the project's own checks
+# configuration, then the project's own checks, the timed scan_en simulation
+# at both corners side by side, and the hand-off views
 .PHONY: signoff
 signoff: tile stripe
 	$(SIGNOFF) run signoff/rename_tile.toml -j 4
@@ -268,4 +269,6 @@ signoff: tile stripe
 	$(SIGNOFF) run signoff/rename_stripe.toml -j 4
 	$(SIGNOFF) run signoff/rename_stripe_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_stripe
 	$(MAKE) chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe flat-timing
+	$(MAKE) -j2 scan-en-sim-stripe
+	$(MAKE) handoff
 include flow/handoff.mk
