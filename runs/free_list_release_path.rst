@@ -58,8 +58,9 @@ placement, the second the placement in the rtl worktree, THREADS=4.
      - -101.5 ps
      - -273.7 ps
    * - ops_per_cycle, ops_per_cycle_scarce, ops_per_cycle_ten_free
-     - not run in this worktree
-     - not yet run, the testbench's model is being updated
+     - 10.00, 8.00, 6.00 (the ten_free run fails: 160 of 400 cycles that
+       started with ten or more tags free committed no group of ten)
+     - 10.00, 8.93, 10.00 (every run passes)
 
 The worst setup path of both placements is the ``rst_n`` to ``ren_valid``
 port path, which did not change. The worst path through the new logic is the
@@ -80,8 +81,14 @@ tags into freed_q and the wider span mux. Placement repair then took the SLVT
 share from 9.4% to 19.7%, under the 25% limit but with less left for routing.
 The utilisation of 58.9% is above the 52% that the outline was sized for.
 
-Not checked here: clock tree, routing and sign-off timing of this netlist,
-the equivalence check, and the testbench against the updated model. The new
+The throughput figures come from the testbench's ten_free, workload and
+scarce runs, on the present RTL before the change and on the changed RTL
+with the updated model (the sign-off's bench check). The routed tile and its
+sign-off are recorded in Closure build.
+
+Not checked in the placement trial itself: clock tree, routing and sign-off
+timing of this netlist, the equivalence check, and the testbench against the
+updated model. The new
 assertions were run with the previous testbench, whose model still follows
 the old rule and reports the allocations as mismatches. No assertion of the
 RTL failed in its random, list, workload and tags runs.
