@@ -70,39 +70,39 @@ load_ff = 5
 
 # In the test modes the ports of columns 1 and 2 are clocked by phases 2 and 1,
 # which clock no register of the stripe's own, so their delays count from the
-# phase's edge at the stripe rather than at the tile registers, which the tile's
-# own tree puts about 0.5 ns later at SS. Counted from the tile registers the
-# tester's 2.5 ns input window after the falling edge leaves 2.0 ns, and an
-# output is held 0.5 ns after it.
+# phase's edge at the stripe rather than at the tile registers, which the mux,
+# the tile's driver and the tile's own tree put 0.52 to 0.54 ns later at SS.
+# Counted from the tile registers the tester's 2.5 ns input window after the
+# falling edge leaves 1.95 ns, and an output is held 0.55 ns after it.
 [[timing.port]]
 name = "tile1_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 1.99]
-output_ns = [0.51, 1.0]
+input_ns = [0.0, 1.95]
+output_ns = [0.55, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "tile2_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 1.99]
-output_ns = [0.51, 1.0]
+input_ns = [0.0, 1.95]
+output_ns = [0.55, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "tile5_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 1.99]
-output_ns = [0.51, 1.0]
+input_ns = [0.0, 1.95]
+output_ns = [0.55, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "tile6_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 1.99]
-output_ns = [0.51, 1.0]
+input_ns = [0.0, 1.95]
+output_ns = [0.55, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
