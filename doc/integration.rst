@@ -127,6 +127,13 @@ Clocks
      - shift, capture
      - every scanned register, by column
 
+``core_clk`` enters the north edge over the plain channel between columns 1
+and 2, straight above the middle of the spine channel, where the stripe's
+trunk divides. That edge faces the row 0 cores, so the chiplet brings the
+clock to the pin through the gap between cores 1 and 2, and nothing of the
+chiplet is routed over the stripe. Entry at the west end of the spine, tried
+first, put 109 ps more insertion ahead of the column muxes.
+
 ``apb_clk`` is asynchronous to ``core_clk``. ``tck`` may run in func for the
 TAP or stay low. In the test modes the tester holds ``core_clk`` and
 ``apb_clk`` low and each column's clock mux passes its phase. The four phases
@@ -819,9 +826,16 @@ from a clock port.
      - the stream-out, with the tiles merged, for the chiplet's merge, DRC and
        LVS
    * - Liberty
-     - SS, TT, FF, for func, shift and capture
+     - SS, TT, FF for func; SS and FF for shift and capture
      - the stripe as a timing model in the chiplet's static timing, each
-       corner in a session of its own
+       corner in a session of its own. The delay arcs carry no derate, so
+       the chiplet gives the stripe's instance the same 5% cell derate that
+       the stripe's constraints give every cell. The test-mode models count
+       every arc from a ``tck`` edge and do not tell which edge raises each
+       phase, so they size the chiplet's scan paths, and the shipped
+       constraints remain the reference for the phases. The tile's models
+       (SS, TT, FF, func) are delivered with its own views; the tile has no
+       test-mode model, since every tile port ends inside the stripe
    * - netlist
      - with and without supply pins
      - the version without supply pins for timing and simulation, the one
@@ -833,7 +847,10 @@ from a clock port.
    * - SDC
      - func, shift, capture
      - the stripe's constraints in each mode, the source of the budgets
-       above
+       above. They count each port budget from the mean clock arrival at
+       the registers through ``at_mean_arrival``, which the sign-off
+       command's helper script provides, so a chiplet without that command
+       must replace those calls with the insertion of the Clocks table
    * - IR results
      - func, shift
      - the static voltages of both rails, for the chiplet's combined drop
@@ -844,4 +861,10 @@ Open items
 
 The items that remain open at either level are kept, each with its figures
 and reason, in the project's `list of pending sign-off items
-<../signoff/pending>`_. None of them is a sign-off check.
+<../signoff/pending>`_. None of them is a sign-off check. For integration
+they come to these: the tile places above the 52% utilization its frozen
+outline was sized for, 52 of the stripe's own flops (the TAP, the APB reset
+synchronizer and the scan clock generator) are on no chain, and a few
+mutants that no test can tell from the design survive at each level. The
+IR analysis assumed VDD at the south-west bump; a chiplet that lands the
+other rail there, or mirrors the stripe, has no IR run of its own.
