@@ -155,13 +155,9 @@ the mean of the stripe's own registers on that clock. The stripe's tree must
 hold every tile within -55 to +45 ps of that mean (the plan, section Port
 budgets).
 
-.. note::
-
-   The figures of this table are those of the present routed stripe, run
-   stripe-scan-route, measured flat by ``make clock-figures`` with both
-   levels' sign-off parasitics. The stripe's clock distribution is being
-   redesigned, and the table must be filled in again from the final run
-   before the block is released.
+The figures are those of the routed stripe of the closure build, measured
+flat by ``make clock-figures`` with both levels' sign-off parasitics (run
+Stripe sign-off of the closed design).
 
 .. list-table::
    :header-rows: 1
@@ -174,85 +170,87 @@ budgets).
      - Skew FF (ps)
    * - ``core_clk``, stripe's own
      - 2,152
-     - 564.0
-     - 22.4
-     - 377.0
-     - 14.5
+     - 414.4
+     - 27.8
+     - 275.0
+     - 20.7
    * - ``core_clk``, each tile
      - 7,330 a tile
-     - 562.6 to 577.2
-     - 18.3
-     - 371.8 to 386.9
-     - 14.0
+     - 392.4 to 411.0
+     - 14.2
+     - 266.4 to 277.8
+     - 13.1
    * - ``core_clk``, all
      - 60,792
-     - 547.5 to 588.6
-     - 41.1
-     - 366.7 to 395.8
-     - 29.1
+     - 386.6 to 429.4
+     - 42.9
+     - 259.1 to 288.0
+     - 28.9
    * - ``core_clk``, tile offset
      -
-     - -1.4 to +13.1
+     - -21.9 to -3.3
      -
-     - -5.2 to +9.9
+     - -8.5 to +2.8
      -
    * - ``apb_clk``
      - 83
-     - 369.2
-     - 8.0
-     - 253.2
-     - 8.0
+     - 413.2
+     - 2.2
+     - 284.9
+     - 5.2
    * - ``tck``
      - 47
-     - 206.5
-     - 0.5
-     - 132.7
+     - 192.9
+     - 0.8
+     - 124.9
      - 0.8
    * - ``scan_phase0``, east row ends
      - 1,058
-     - 954.6
-     - 8.1
-     - 538.5
-     - 5.1
+     - 854.4
+     - 7.2
+     - 486.4
+     - 3.6
    * - ``scan_phase0``, tiles 3 and 7
      - 14,660
-     - 956.0
-     - 18.3
-     - 533.7
-     - 14.0
+     - 846.5
+     - 14.2
+     - 485.8
+     - 13.1
    * - ``scan_phase1``, tiles 2 and 6
      - 14,660
-     - 788.9
-     - 18.6
-     - 452.6
+     - 742.1
      - 14.2
+     - 426.4
+     - 13.1
    * - ``scan_phase2``, tiles 1 and 5
      - 14,660
-     - 568.7
-     - 18.8
-     - 339.6
+     - 639.9
      - 14.4
+     - 377.9
+     - 13.4
    * - ``scan_phase3``, west row ends, channel and APB registers
      - 1,177
-     - 769.7
-     - 240.1
-     - 442.7
-     - 117.0
+     - 872.0
+     - 313.6
+     - 490.9
+     - 149.5
    * - ``scan_phase3``, tiles 0 and 4
      - 14,660
-     - 788.7
-     - 18.3
-     - 449.2
-     - 14.0
+     - 883.0
+     - 14.2
+     - 498.1
+     - 13.1
 
-The stripe's own means agree with those of the sign-off run within 0.4 ps
-(563.6 ps for ``core_clk`` at SS, 376.6 ps at FF), which counts the same
-registers without the tiles. A phase's insertion counts from the edge at the
-``tck`` pin that makes it, so it includes the divider. The twelve lockup latches of each tile and the registers of the phase
-divider are not counted. The spread of phase 3 over the stripe's own
-registers is that of the APB registers, whose clock mux of their own
-delivers the phase about 220 ps before the channel and row-end registers,
-within the 500 ps that the sign-off allows a test clock's port registers.
+The stripe's own mean counts the same registers as the sign-off's budgets,
+without the tiles. A phase's insertion counts from the edge at the ``tck``
+pin that makes it, so it includes the divider. The twelve lockup latches of
+each tile and the registers of the phase divider are not counted. The spread
+of phase 3 over the stripe's own registers is that of the APB registers,
+whose clock mux of their own delivers the phase about 285 ps before the
+channel and row-end registers at SS, within the 500 ps that the sign-off
+allows a test clock's port registers. The scan hops from the APB registers
+pass a lockup latch on the APB clock, and the test-mode hold stage pads the
+paths from the APB registers into the synchronizers.
 
 Port budgets
 ============
