@@ -21,9 +21,9 @@ read_spef $build/reports/6_eco_routed.spef
 puts [format "routed: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # hold repair
-# The margin is small, because this repair reads the routed wires, which the sign-off's extraction follows within a
-# few ps.
-set eco_hold_margin 8
+# This repair reads the routed wires, which the sign-off's extraction follows within a few ps. Its margin covers the
+# tiles' inputs, whose hold in flat timing read up to 10 ps worse than through the tiles' views.
+set eco_hold_margin 16
 # Cells that are there stay where they are, so that only the new and resized cells move and only their nets are
 # routed again.
 set status {}
