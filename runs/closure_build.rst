@@ -137,3 +137,52 @@ their outputs and the row-end outputs need hold cells (2,883 of them), where
 the trial had none. The test-mode stage's 40 ps margin accounts for 2,316.
 Balancing column 0 to the others, for example by a branch of its own for the
 channel registers, was not tried in this build.
+
+Last changes before sign-off
+============================
+
+Two further faults were found after the figures above:
+
+* The sign-off's layout check found 2,269 shapes and 1,087 cells of the
+  database missing from the GDS. Two layout builds had overlapped, and the
+  stream-out of the first read the final DEF from before the hold stage,
+  then finished after the second build had written its DEF, which therefore
+  took the older GDS as up to date. The GDS was streamed again from the
+  final DEF (cell counts of the GDS and DEF then agree for every master), and
+  builds are no longer started while another runs.
+* Flat timing of the stripe (``make flat-timing``, both netlists with both
+  levels' sign-off parasitics) missed hold at FF by 1.5 ps at three tile
+  inputs (``tile0_dec_rs1[7]`` into ``u_tile0/u_capture.skid_group[47]``),
+  where the tiles' views gave +8.1 ps. The hold stage on routed wires now
+  repairs to a 16 ps margin. It added 1,160 cells, 454 of them on row-end
+  bus inputs and 518 on tile north inputs.
+
+.. code-block:: text
+
+   final, func mode, extracted wires, propagated clocks, ps
+   ss corner: setup 33.8, hold 66.1
+   ff corner: setup 285.4, hold 15.6
+   24272 stripe cells, 7384 of them port buffers; SLVT 1.7%
+
+   make flat-timing, sign-off parasitics of both levels
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS (ps)
+   capture  ff          468.9        0.0       9.4       0.0
+   capture  ss          249.5        0.0      26.9       0.0
+   func     ff          279.3        0.0       6.8       0.0
+   func     ss           35.3        0.0      26.9       0.0
+   shift    ff          468.9        0.0       9.4       0.0
+   shift    ss          249.5        0.0      26.9       0.0
+
+   9127 hold buffers of 24280 cells, 691.6 of 2496.3 um2
+   row-end bus inputs                      3075 buffers   1056 endpoints
+   tile north inputs                        780 buffers    726 endpoints
+   tile north outputs                      1341 buffers   1204 endpoints
+   row-end bus outputs                     1542 buffers   1058 endpoints
+   test-mode paths (test_hold stage)       2316 buffers   2240 endpoints
+   scan hops in the functional mode           4 buffers      4 endpoints
+   other                                     69 buffers     47 endpoints
+
+The timed scan_en simulation (see Stripe scan_en timed simulation) ran on
+the netlist before this last repair. The repair's delay cells sit on paths
+from the row-end bus inputs and the tiles' north inputs, which that
+simulation holds idle. It was not run again on the final netlist.

@@ -16,11 +16,12 @@ module rename_stripe_shift_tb;
 
   // Flops on each chain: none in the RTL, where the chains run through the tiles' lockup latches
   // alone, and once placement has stitched the stripe, its own share of the 1,058 row-end
-  // registers on each side of the tiles (88 or 89 a side). The tiles are simulated as RTL at this
-  // level, so their chains add no flops.
+  // registers on each side of the tiles (88 or 89 a side), of the 81 APB registers (6 or 7) and
+  // of the 18 channel synchronizers (one or two, 2 or 4 flops). The tiles are simulated as RTL at
+  // this level, so their chains add no flops.
   localparam int RTL_CHAIN_FLOPS = 0;
-  localparam int STITCHED_MIN_FLOPS = 176;
-  localparam int STITCHED_MAX_FLOPS = 178;
+  localparam int STITCHED_MIN_FLOPS = 184;
+  localparam int STITCHED_MAX_FLOPS = 189;
 
   // clocks, resets and test pins
   logic core_clk;
