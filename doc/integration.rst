@@ -7,8 +7,8 @@ the interconnect spine. It holds the rename tiles of all eight cores, the
 spine bus stages of both rows, an APB slave for configuration, the reset
 synchronizers, a TAP and the scan clock generator. Both levels are routed and
 signed off. Unless a table names another run, the figures below are those of
-the routed stripe of run stripe-scan-route and of the whole sign-off runs of
-both levels, recorded in the run record Stripe second sign-off runs. The
+the closure build and of the whole sign-off runs of both levels on it,
+recorded in the run record Closure build. The
 abstract delivered with the block is the reference for every shape.
 
 Outline and placement
@@ -493,40 +493,39 @@ bump drop are the chiplet's.
      - At 1.25 x peak (%)
      - Limit (%)
    * - func, VDD
-     - 0.315
-     - 1.519
-     - 1.834
-     - 2.29
+     - 0.338
+     - 1.652
+     - 1.990
+     - 2.49
      - 3
    * - func, VSS
-     - 0.306
-     - 1.534
-     - 1.840
-     - 2.30
+     - 0.346
+     - 1.671
+     - 2.017
+     - 2.52
      - 3
    * - shift, VDD
-     - 0.040
-     - 1.509
-     - 1.549
-     - 1.94
+     - 0.044
+     - 1.646
+     - 1.690
+     - 2.11
      - 3
    * - shift, VSS
-     - 0.039
-     - 1.527
-     - 1.566
-     - 1.96
+     - 0.040
+     - 1.667
+     - 1.707
+     - 2.13
      - 3
 
 The functional figures come from the tile's whole sign-off run, at the
-workload's 36.26 mW a tile, and the stripe's, at 306.5 mW in all. The
-scan-shift figures come from the scan-shift power configuration of each
-level, run on the same layouts with the power and IR checks alone. All
-four runs are recorded in the run record Stripe second sign-off runs. There
-the tile draws 5.13 mW with every flop toggling on about half of the
-cycles, and the stripe 291.1 mW with a 50% toggle stream in every chain
-while each tile still counts at its functional 36.26 mW, which bounds the
-stripe's share. The worst stripe points lie at the tile pins of tile 0
-(VDD, 10.6 mV) and tile 6 (VSS, 10.7 mV) at a nominal 0.7 V. The split
+workload's 39.56 mW a tile, and the stripe's, at 328.0 mW in all, both of
+the closed design. The scan-shift figures come from the scan-shift power
+configuration of each level, run on the same layouts with the power and IR
+checks alone. There the tile draws 5.70 mW with every flop toggling on about
+half of the cycles, and the stripe 317.5 mW with a 50% toggle stream in
+every chain while each tile still counts at its functional 39.56 mW, which
+bounds the stripe's share. The worst stripe points lie at the tile pins of
+tile 0 (VDD, 11.6 mV) and tile 6 (VSS, 11.7 mV) at a nominal 0.7 V. The split
 held by the sign-off is 0.6% for the tile and 1.8% for the stripe, 2.4% in
 all at the measured peak.
 
