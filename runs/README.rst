@@ -123,13 +123,13 @@ markers. A dash means the stage did not produce the figure.
      - `free_list_release_path`_, `closure_build`_
    * - stripe-closure
      - stripe
-     - routing, hold repair on routed wires and stream-out
-     - 54.8
+     - routing, hold repair on routed wires, stream-out and sign-off
+     - 33.8
      - 0
-     - 8.1
+     - 15.6
      - 0
      - 0
-     - 2,438
+     - 2,496
      - `stripe_full_scan`_, `closure_build`_
 
 .. _first_synthesis: first_synthesis.rst

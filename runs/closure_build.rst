@@ -186,3 +186,43 @@ The timed scan_en simulation (see Stripe scan_en timed simulation) ran on
 the netlist before this last repair. The repair's delay cells sit on paths
 from the row-end bus inputs and the tiles' north inputs, which that
 simulation holds idle. It was not run again on the final netlist.
+
+Sign-off
+========
+
+Both levels were then signed off by whole runs with ``--record``, the tile
+first, since the stripe counts each tile at the power of the tile's own run.
+Each took about two and a half hours (tile at ``-j 6``, stripe at ``-j 12``).
+
+.. code-block:: text
+
+   SIGNOFF PASS rename_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_ops_per_cycle=10 bench_ops_per_cycle_scarce=8.93 bench_ops_per_cycle_ten_free=10
+     synth_cells=69784 die_area_um2=19212 core_area_um2=18374 cell_area_um2=11021 power_mw=39.563
+     setup_slack_ns=0.035351 hold_slack_ns=0.009433
+   ir drop/VSS 0.346 % (at most 0.6), mutants 27 of 30 (2 more proved equivalent), control 19 of 20
+
+   SIGNOFF PASS rename_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=4779 die_area_um2=1.7451e+05 cell_area_um2=2496.3 power_mw=327.97
+     setup_slack_ns=0.048054 hold_slack_ns=0.018173
+   ir drop/VSS 1.6714 % (at most 1.8), mutants 28 of 30, control 18 of 20
+   drc: the deck ran on 366 of the die's 1826 windows
+
+The scan-shift power configurations, with the design, bench, power and IR
+checks alone: the tile 5.70 mW and 0.044% (VDD), the stripe 317.5 mW and
+1.67% (VSS). The stripe's shift bench first failed on the new chains, whose
+own share is 184 to 189 flops where it expected the row ends' 176 to 178,
+and passed once its expectation followed the plan.
+
+A first whole run of the stripe on this build failed its layout check on
+the stale GDS described above and was stopped. Its other checks passed,
+among them sdc, which an earlier partial run had failed: the test-mode port
+entries of columns 1 and 2 assumed the tile registers 0.5 ns after the
+phase's edge, where the closed stripe puts them 0.52 to 0.54 ns after it,
+and now say so.
+
+The project's own checks on the final netlists all passed: chains (12 of
+5,064 to 5,077), scan shift from the pins (SCAN PASS, 10,170 periods), reset
+from random state (RESET PASS), SLVT 1.7% at the stripe and 24.99% at the
+tile, tile chains, scan and reset, hold cells 2.63% of the tile, and flat
+timing in every mode at SS and FF.
