@@ -192,7 +192,8 @@ Sign-off
 
 Both levels were then signed off by whole runs with ``--record``, the tile
 first, since the stripe counts each tile at the power of the tile's own run.
-Each took about two and a half hours (tile at ``-j 6``, stripe at ``-j 12``).
+The tile's took two and a half hours at ``-j 6`` and the stripe's 66 minutes at
+``-j 12``.
 
 .. code-block:: text
 
