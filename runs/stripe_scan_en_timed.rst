@@ -189,3 +189,39 @@ What is not checked
 * What the load shifts out is the power-up state and is not compared.
 * Timing checks are reported, not failed. All reported ones lie in the
   settling time at the start.
+
+Run on the closure build
+========================
+
+``make -j2 scan-en-sim-stripe`` ran again on the closure build's routed
+netlists, with both levels' sign-off parasitics (the stripe's from a partial
+sign-off run on the same layout, whose SPEF equals the whole run's but for
+its date line). The stripe's netlist was the one before the last hold
+repair on routed wires, which added 1,160 delay cells on the row-end bus
+inputs and the tiles' north inputs (see Closure build); the simulation holds
+those inputs idle, and it was not run again on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load, unload (periods)
+     - Result
+     - Timed run
+   * - SS, tester rule
+     - 5,077, 5,109
+     - SCAN_EN PASS, 12 chains, 5,111 periods from the capture on equal to
+       the zero-delay run, unloaded end to end
+     - 10,957 s
+   * - FF, tester rule
+     - 5,077, 5,109
+     - SCAN_EN PASS, the same
+     - 10,895 s
+   * - SS, rule broken
+     - 5,077, 5,109
+     - SCAN_EN FAIL, 11,983 mismatches, as it must
+     - about 11,000 s
+
+The timing checks report 980 violations at SS and 777 at FF, all in the
+first 565 ps (SS) and 314 ps (FF) of the run, while the netlist settles from
+its random start before any clock edge.
