@@ -316,3 +316,21 @@ Not checked
   netlists were only read back by their writer.
 * The IR results are the sign-off runs' own; only their summary and picture
   are new.
+
+Closed design
+=============
+
+``make handoff-tile`` and ``make handoff-stripe`` built every view of both
+levels from the closure build and its sign-off runs, with both manifests.
+``make handoff-pin-check`` passes: the stripe's 7,393 signal pins of the LEF
+match the GDS in layer and place to 1 nm.
+
+``make handoff-model-check`` fails. Against flat timing on the flow's own
+extraction, from which the models are written, all 14,714 port checks lie
+within 1% of the period at SS and at FF. Against flat timing on the
+sign-off's parasitics, 16 checks at SS and 1 at FF lie beyond the 2%
+tolerance: eight ``tile6_dec_rs2`` inputs and their neighbours, whose hold
+the model gives up to 35.7 ps more slack than flat timing and whose setup up
+to 38.0 ps less. These are inputs that the last hold repair padded with
+delay cells. The cause was not traced, and the models' numbers for those
+ports should be taken from flat timing until it is.
