@@ -238,37 +238,67 @@ clean-tile:
 
 # continuous integration: function and the lock at both levels, the tile's
 # flow through scan stitching with its equivalence proof and floorplan check,
-# the early constraint check of both levels, and the stripe's floorplan check
+# the stripe's floorplan check, and the early constraint check of both levels
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early ci-stripe
 
-ci: ci-function ci-flow eq-tile ci-early ci-stripe
+ci: ci-function ci-flow eq-tile ci-stripe ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/rename_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 	$(SIGNOFF) run signoff/rename_stripe.toml --only lock,design,bench --out $(CI_OUT)/stripe_function
 
-ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/synth/synth.v
+# The stripe's chains are stitched at placement, and its constraints bound
+# chain hops that the synthesized netlist does not have yet.
+ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/rename_tile.toml --early $(TILE_BUILD)/5_scan_stitch.def --out $(CI_OUT)/tile_early
-	$(SIGNOFF) run signoff/rename_stripe.toml --early $(STRIPE_BUILD)/synth/synth.v --out $(CI_OUT)/stripe_early
+	$(SIGNOFF) run signoff/rename_stripe.toml --early $(STRIPE_BUILD)/3_place.def --out $(CI_OUT)/stripe_early
 
 ci-stripe: tile-views
 	$(MAKE) stripe-place stripe-check
 -include scripts/checks.mk
 
-# sign-off of both levels from the sources, the tile first since the stripe's
-# levels check reads the tile's own run, each level's scan-shift power
-# configuration, then the project's own checks, the timed scan_en simulation
-# at both corners side by side, and the hand-off views
-.PHONY: signoff
-signoff: tile stripe
-	$(SIGNOFF) run signoff/rename_tile.toml -j 4
-	$(SIGNOFF) run signoff/rename_tile_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_tile
-	$(MAKE) checks-tile
-	$(SIGNOFF) run signoff/rename_stripe.toml -j 4
-	$(SIGNOFF) run signoff/rename_stripe_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_stripe
-	$(MAKE) chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe flat-timing
-	$(MAKE) -j2 scan-en-sim-stripe
+# sign-off of both levels from the sources, at make -j. The stripe's whole
+# run waits for the tile's, since its levels and power checks read the
+# tile's own run. The scan-shift power configurations, the own checks and
+# the timed scan_en simulation run beside them, the last on the flow's own
+# extraction so that it need not wait for the sign-off's parasitics. Flat
+# timing on those parasitics and the hand-off views come last.
+# SIGNOFF_FLAGS=--release gives both whole runs the release bars. A whole
+# run's exit status is kept, so that the stripe's run follows a failed
+# tile's, and the target fails on it before the hand-off.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-tile signoff-tile-shift signoff-tile-checks signoff-stripe signoff-stripe-shift \
+	signoff-stripe-checks signoff-scan-en
+signoff: signoff-tile signoff-tile-shift signoff-tile-checks signoff-stripe signoff-stripe-shift signoff-stripe-checks \
+  signoff-scan-en
+	$(MAKE) flat-timing
+	@status=0; for level in $(TILE) $(STRIPE); do \
+	  code=$$(cat build/signoff/$$level.status); echo "$$level: sign-off exit status $$code"; test "$$code" = 0 || status=1; \
+	done; test $$status = 0
 	$(MAKE) handoff
+
+signoff-tile: tile
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/rename_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(TILE).status
+
+signoff-tile-shift: tile
+	$(SIGNOFF) run signoff/rename_tile_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_tile
+
+signoff-tile-checks: tile
+	$(MAKE) checks-tile
+
+signoff-stripe: signoff-tile stripe
+	$(SIGNOFF) run signoff/rename_stripe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > build/signoff/$(STRIPE).status
+
+signoff-stripe-shift: signoff-tile stripe
+	$(SIGNOFF) run signoff/rename_stripe_shift.toml --only design,bench,power,ir -j 4 --out build/signoff_shift/rename_stripe
+
+signoff-stripe-checks: stripe
+	$(MAKE) chains-stripe scan-sim-stripe slvt-stripe x-sim-stripe
+
+signoff-scan-en: stripe
+	$(MAKE) -j2 scan-en-sim-stripe SCAN_EN_PARASITICS=extracted
 include flow/handoff.mk

@@ -195,7 +195,31 @@ SCAN_EN_START ?= 3
 SCAN_EN_TB := rename_stripe_scan_en_tb
 scan_en_libs = $(call corner_libs,$(shell echo $(1) | tr a-z A-Z))
 scan_en_tile_view = $(TILE_BUILD)/views/rename_tile_$(1).lib
-scan_en_inputs = $(call stripe_final_spef,$(1)) $(call tile_final_spef,$(1)) $(call scan_en_tile_view,$(1)) $(call scan_en_libs,$(1))
+
+# SCAN_EN_PARASITICS=extracted reads the flow's own extraction of the final
+# databases in place of the sign-off runs' parasitics. It leaves out the via
+# resistance that the sign-off sets.
+SCAN_EN_PARASITICS ?= signoff
+SCAN_EN_EXTRACTED := $(CHECKS)/stripe/extracted
+ifeq ($(SCAN_EN_PARASITICS),extracted)
+scan_en_tile_spef = $(SCAN_EN_EXTRACTED)/rename_tile.spef
+scan_en_stripe_spef = $(SCAN_EN_EXTRACTED)/rename_stripe.spef
+SCAN_EN_EXTRACTION := $(scan_en_tile_spef) $(scan_en_stripe_spef)
+else
+scan_en_tile_spef = $(call tile_final_spef,$(1))
+scan_en_stripe_spef = $(call stripe_final_spef,$(1))
+SCAN_EN_EXTRACTION :=
+endif
+scan_en_inputs = $(call scan_en_stripe_spef,$(1)) $(call scan_en_tile_spef,$(1)) $(call scan_en_tile_view,$(1)) $(call scan_en_libs,$(1))
+
+define scan_en_extraction
+$(SCAN_EN_EXTRACTED)/$(1).spef: $(2)/final.odb scripts/extract_spef.tcl
+	@mkdir -p $$(@D)
+	DATABASE=$$< SPEF=$$@.part $$(CHECK_PNR_RUN) scripts/extract_spef.tcl > $$(@D)/$(1).log 2>&1 || { tail -5 $$(@D)/$(1).log; exit 1; }
+	mv $$@.part $$@
+endef
+$(eval $(call scan_en_extraction,rename_tile,$(TILE_BUILD)))
+$(eval $(call scan_en_extraction,rename_stripe,$(STRIPE_BUILD)))
 
 # The kit models the RVT cells alone, as for the netlists, and the stripe's
 # file drops the tile's own timing model, which the tile's file replaces.
@@ -223,7 +247,7 @@ endef
 scan-en-sim-stripe: $(SCAN_EN_CORNERS:%=scan-en-sim-stripe-%)
 	@echo "PASS  scan_en under the tester rule: timed runs at $(SCAN_EN_CORNERS) equal to zero delay, logs $(SCAN_EN_RUN)/*/timed.log"
 
-scan-en-zero-stripe:
+scan-en-zero-stripe: $(SCAN_EN_EXTRACTION)
 	$(call require,$(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(CHECK_CELL_MODELS) \
 	  $(foreach corner,$(SCAN_EN_CORNERS),$(call scan_en_inputs,$(corner))))
 	@rm -rf $(SCAN_EN_RUN) && mkdir -p $(SCAN_EN_RUN)
@@ -249,10 +273,10 @@ scan-en-zero-stripe:
 $(SCAN_EN_CORNERS:%=scan-en-sim-stripe-%): scan-en-sim-stripe-%: scan-en-zero-stripe
 	@rm -rf $(SCAN_EN_RUN)/$* && mkdir -p $(SCAN_EN_RUN)/$*
 	LEVEL=rename_tile CORNER=$* LIBS="$(call scan_en_libs,$*)" CHECK_THREADS=$(CHECK_THREADS) \
-	  NETLIST=$(SCAN_EN_RUN)/traced_tile.v SPEF=$(call tile_final_spef,$*) SDF=$(SCAN_EN_RUN)/$*/tile_written.sdf \
+	  NETLIST=$(SCAN_EN_RUN)/traced_tile.v SPEF=$(call scan_en_tile_spef,$*) SDF=$(SCAN_EN_RUN)/$*/tile_written.sdf \
 	  $(CHECK_PNR_RUN) scripts/scan_sdf.tcl > $(SCAN_EN_RUN)/$*/sdf_tile.log 2>&1 || { tail -5 $(SCAN_EN_RUN)/$*/sdf_tile.log; exit 1; }
 	LEVEL=rename_stripe CORNER=$* LIBS="$(call scan_en_libs,$*)" MACRO_LIBS=$(call scan_en_tile_view,$*) CHECK_THREADS=$(CHECK_THREADS) \
-	  NETLIST=$(SCAN_EN_RUN)/traced_stripe.v SPEF=$(call stripe_final_spef,$*) SDF=$(SCAN_EN_RUN)/$*/stripe_written.sdf \
+	  NETLIST=$(SCAN_EN_RUN)/traced_stripe.v SPEF=$(call scan_en_stripe_spef,$*) SDF=$(SCAN_EN_RUN)/$*/stripe_written.sdf \
 	  $(CHECK_PNR_RUN) scripts/scan_sdf.tcl > $(SCAN_EN_RUN)/$*/sdf_stripe.log 2>&1 || { tail -5 $(SCAN_EN_RUN)/$*/sdf_stripe.log; exit 1; }
 	$(call scan_en_sdf_voltage,$(SCAN_EN_RUN)/$*/tile_written.sdf,$(call scan_en_libs,$*))
 	$(call scan_en_sdf_voltage,$(SCAN_EN_RUN)/$*/stripe_written.sdf,$(call scan_en_libs,$*))
