@@ -792,9 +792,12 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the delivered views of the routed stripe with a
-manifest. The Liberty models are written from constraints without a
-driving cell on the inputs, because the model would count it into every arc
-from a clock port.
+manifest. The Liberty models are written from the sign-off parasitics and
+from constraints without a driving cell on the inputs, because the model
+would count it into every arc from a clock port. Every functional port's
+setup and hold slack from the stripe's model lies within 1% of the period
+(11.8 ps) of flat timing on the same parasitics at SS and FF, 9.3 ps at
+worst, on a release input at SS (``make handoff-model-check``).
 
 .. list-table::
    :header-rows: 1

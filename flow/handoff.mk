@@ -7,9 +7,31 @@ SUPPLY_VOLTAGE := 0.7
 
 handoff: handoff-tile handoff-stripe
 
+# files that each sign-off run must have read as they are now
+# The stripe's runs read the tile's flow views too. The GDS is left out: each
+# stream of the same DEF differs in its time stamps alone, so its hash changes.
+HANDOFF_TILE_READ := $(TILE_BUILD)/final.def $(addprefix constraints/$(TILE)/,func.sdc shift.sdc capture.sdc)
+HANDOFF_STRIPE_READ := $(STRIPE_BUILD)/final.def $(TILE_VIEWS) $(addprefix constraints/$(STRIPE)/,func.sdc shift.sdc capture.sdc)
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# tile timing models
+# The flow's views, which the stripe's layout and sign-off read, come from
+# the flow's own extraction. The hand-off's are written again, one session a
+# corner, from the sign-off run's parasitics, whose capacitance is lower on
+# some nets.
+HANDOFF_TILE_VIEW_DIR := $(TILE_BUILD)/handoff_views
+$(HANDOFF_TILE_VIEW_DIR)/$(TILE)_%.lib: $(SIGNOFF_BUILD)/$(TILE)/report.json $(HANDOFF_TILE_READ) $(TILE_VIEWS) $(TILE_FLOW)/views.tcl
+	@mkdir -p $(@D) $(TILE_BUILD)/logs
+	@$(call handoff_source,$(SIGNOFF_BUILD)/$(TILE),$(HANDOFF_TILE_READ),parasitics,parasitics/$(call upper,$*).spef)
+	CORNER=$* VIEWS=$(@D) PARASITICS=$(SIGNOFF_BUILD)/$(TILE)/parasitics/$(call upper,$*).spef \
+	  $(PNR_RUN) $(TILE_FLOW)/views.tcl > $(TILE_BUILD)/logs/handoff_views_$*.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/handoff_views_$*.log; exit 1; }
+$(HANDOFF_TILE_VIEW_DIR)/$(TILE).lef: $(HANDOFF_TILE_VIEW_DIR)/$(TILE)_ss.lib
+
 # stripe abstract and timing models
 # One session a mode and corner, as for the tile, from constraints without the
-# driving cell, which the model would count into every arc from a clock port.
+# driving cell, which the model would count into every arc from a clock port,
+# and from the sign-off run's parasitics with the tile's hand-off models.
 # The functional mode has a model at each corner, and the test modes at SS and
 # FF, for the chip's own scan timing.
 STRIPE_VIEW_DIR := $(STRIPE_BUILD)/views
@@ -24,9 +46,12 @@ $(STRIPE_VIEW_DIR)/constraints/%.sdc: constraints/$(STRIPE)/%.sdc
 
 define stripe_view
 $(call stripe_view_lib,$(1),$(2)) $(if $(filter func_ss,$(1)_$(2)),$(STRIPE_VIEW_DIR)/$(STRIPE).lef) &: $(STRIPE_BUILD)/final.odb \
-  $(STRIPE_VIEW_SDC) $(STRIPE_FLOW)/views.tcl $(STRIPE_FLOW)/settings.tcl $(STRIPE_TILE_VIEWS)/rename_tile_$(2).lib
+  $(STRIPE_VIEW_SDC) $(STRIPE_FLOW)/views.tcl $(STRIPE_FLOW)/settings.tcl $(HANDOFF_TILE_VIEW_DIR)/rename_tile_$(2).lib \
+  $(SIGNOFF_BUILD)/$(STRIPE)/report.json $(HANDOFF_STRIPE_READ)
 	@mkdir -p $(STRIPE_BUILD)/logs
-	$(STRIPE_ENV) TILE_LIB=$(STRIPE_TILE_VIEWS)/rename_tile_$(2).lib MODE=$(1) CORNER=$(2) VIEWS=$(STRIPE_VIEW_DIR) \
+	@$$(call handoff_source,$(SIGNOFF_BUILD)/$(STRIPE),$(HANDOFF_STRIPE_READ),parasitics,parasitics/$(call upper,$(2)).spef)
+	$(STRIPE_ENV) TILE_LIB=$(HANDOFF_TILE_VIEW_DIR)/rename_tile_$(2).lib MODE=$(1) CORNER=$(2) VIEWS=$(STRIPE_VIEW_DIR) \
+	  PARASITICS=$(SIGNOFF_BUILD)/$(STRIPE)/parasitics/$(call upper,$(2)).spef \
 	  $(PNR_RUN) $(STRIPE_FLOW)/views.tcl > $(STRIPE_BUILD)/logs/views_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(STRIPE_BUILD)/logs/views_$(1)_$(2).log; exit 1; }
 endef
@@ -111,18 +136,12 @@ $(HANDOFF)/$(1)/MANIFEST.rst: $$(HANDOFF_$(1)_FILES) scripts/handoff_manifest.py
 	  --shift $(SIGNOFF_SHIFT_BUILD)/$(1) $$(HANDOFF_$(1)_NOTES)
 endef
 
-# The stripe's runs read the tile's views too, so those must be the ones
-# handed off. The GDS is left out: each stream of the same DEF differs in its
-# time stamps alone, so its hash changes.
-HANDOFF_TILE_READ := $(TILE_BUILD)/final.def $(addprefix constraints/$(TILE)/,func.sdc shift.sdc capture.sdc)
-HANDOFF_STRIPE_READ := $(STRIPE_BUILD)/final.def $(TILE_VIEWS) $(addprefix constraints/$(STRIPE)/,func.sdc shift.sdc capture.sdc)
-
-$(eval $(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_BUILD)/views,$(TILE)_ss $(TILE)_tt $(TILE)_ff,$(HANDOFF_TILE_READ),))
+$(eval $(call handoff_level,$(TILE),$(TILE_BUILD),$(HANDOFF_TILE_VIEW_DIR),$(TILE)_ss $(TILE)_tt $(TILE)_ff,$(HANDOFF_TILE_READ),))
 $(eval $(call handoff_level,$(STRIPE),$(STRIPE_BUILD),$(STRIPE_VIEW_DIR),$(notdir $(basename $(STRIPE_VIEW_LIBS))),$(HANDOFF_STRIPE_READ),$(TILE_BUILD)/views/$(TILE).lef,--positive macro_power_mw))
 
 HANDOFF_NOTES = --note "The parasitics are those that the sign-off run extracted, with its via resistance, from the \
-platform's one rule set, so the three corners' files are equal. The Liberty models come from the flow's own extraction \
-with the same rules, without that via resistance. The constraints source the sign-off command's helper /opt/signoff/sdc.tcl \
+platform's one rule set, so the three corners' files are equal. The Liberty models of both levels are written from the \
+same parasitics, the stripe's with the tile's models inside. The constraints source the sign-off command's helper /opt/signoff/sdc.tcl \
 for at_mean_arrival, which counts each port budget from the mean clock arrival at the registers. The Liberty models' delay \
 arcs carry no derate, and their setup and hold arcs carry the constraints' 5%, so a level's instance takes the same 5% \
 cell derate (set_timing_derate -cell_delay) as its constraints give every cell."
@@ -160,16 +179,14 @@ handoff-pin-check:
 
 # stripe timing model against flat timing
 # Each port's setup and hold slack from the model is compared with flat
-# timing of both netlists, at SS and FF. Flat timing reads either the
-# parasitics that the models were written from (the flow's extraction, which
-# isolates the model) or the sign-off runs' (which add their via resistance).
+# timing of both netlists on the sign-off runs' parasitics, from which the
+# models are written, at SS and FF.
 MODEL_RUN := $(CHECKS)/stripe/model
 MODEL_CHECK_CORNERS := ss ff
 MODEL_CHECK_VIEWS ?= $(STRIPE_VIEW_DIR)
 MODEL_PERIODS := --period core_clk=1176 --period apb_clk=10000
-MODEL_FLOW_PERCENT := 1
-MODEL_SIGNOFF_PERCENT := 2
-MODEL_INPUTS := $(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TILE_BUILD)/final.odb $(STRIPE_BUILD)/final.odb \
+MODEL_PERCENT := 1
+MODEL_INPUTS := $(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) \
 	$(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_VIEWS)/$(STRIPE)_$(corner).lib \
 	  $(call stripe_final_spef,$(corner)) $(call tile_final_spef,$(corner)))
 model_timing = CONTEXT=$(1) CORNER=$(2) LIBS="$$libs" CHECK_THREADS=$(CHECK_THREADS) \
@@ -182,21 +199,13 @@ handoff-model-check: $(STRIPE_VIEW_LIBS)
 	$(call require,$(MODEL_INPUTS))
 	@rm -rf $(MODEL_RUN) && mkdir -p $(MODEL_RUN)
 	python3 scripts/model_wrapper.py $(STRIPE_FINAL_NETLIST) $(STRIPE) $(STRIPE)_model $(MODEL_RUN)/wrapper.v
-	DATABASE=$(TILE_BUILD)/final.odb SPEF=$(MODEL_RUN)/tile_flow.spef $(CHECK_PNR_RUN) scripts/extract_spef.tcl > $(MODEL_RUN)/extract_tile.log 2>&1 \
-	  || { tail -5 $(MODEL_RUN)/extract_tile.log; exit 1; }
-	DATABASE=$(STRIPE_BUILD)/final.odb SPEF=$(MODEL_RUN)/stripe_flow.spef $(CHECK_PNR_RUN) scripts/extract_spef.tcl > $(MODEL_RUN)/extract_stripe.log 2>&1 \
-	  || { tail -5 $(MODEL_RUN)/extract_stripe.log; exit 1; }
 	@for corner in $(MODEL_CHECK_CORNERS); do \
 	  libs="$(SS_LIBS)"; test $$corner = ff && libs="$(FF_LIBS)"; \
-	  echo "port timing, $$corner: model, flat on the flow's extraction, flat on the sign-off parasitics"; \
+	  echo "port timing, $$corner: model, flat on the sign-off parasitics"; \
 	  $(call model_timing,model,$$corner,,,model_$$corner); \
-	  $(call model_timing,flat,$$corner,$(MODEL_RUN)/tile_flow.spef,$(MODEL_RUN)/stripe_flow.spef,flow_$$corner); \
 	  $(call model_timing,flat,$$corner,$(SIGNOFF_BUILD)/$(TILE)/parasitics/$${corner^^}.spef,$(SIGNOFF_BUILD)/$(STRIPE)/parasitics/$${corner^^}.spef,signoff_$$corner); \
 	done
-	@rm $(MODEL_RUN)/tile_flow.spef $(MODEL_RUN)/stripe_flow.spef
 	@status=0; for corner in $(MODEL_CHECK_CORNERS); do \
-	  python3 scripts/model_compare.py $(MODEL_RUN)/flow_$$corner.tsv $(MODEL_RUN)/model_$$corner.tsv --corner "$$corner, flat on the flow's extraction" \
-	    --percent $(MODEL_FLOW_PERCENT) $(MODEL_PERIODS) | tee $(MODEL_RUN)/flow_$$corner.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
 	  python3 scripts/model_compare.py $(MODEL_RUN)/signoff_$$corner.tsv $(MODEL_RUN)/model_$$corner.tsv --corner "$$corner, flat on the sign-off parasitics" \
-	    --percent $(MODEL_SIGNOFF_PERCENT) $(MODEL_PERIODS) | tee $(MODEL_RUN)/signoff_$$corner.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
+	    --percent $(MODEL_PERCENT) $(MODEL_PERIODS) | tee $(MODEL_RUN)/signoff_$$corner.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
 	done; test $$status = 0

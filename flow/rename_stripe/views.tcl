@@ -9,10 +9,15 @@ read_db $build/final.odb
 
 # Parasitics come ahead of the constraints, so that the register nearest the
 # mean arrival is found on real wires, and again after them, whose output
-# loads they must see.
-set spef $views/${design}_${mode}_$corner.spef
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef
+# loads they must see. They are the sign-off run's when PARASITICS names
+# them, else the flow's own extraction.
+if {[info exists ::env(PARASITICS)]} {
+  set spef $::env(PARASITICS)
+} else {
+  set spef $views/${design}_${mode}_$corner.spef
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+}
 read_spef $spef
 
 # The constraints carry no driving cell, which the model would count into
@@ -21,7 +26,7 @@ set ::clock_tree_built 1
 read_sdc $views/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
-file delete $spef
+if {![info exists ::env(PARASITICS)]} { file delete $spef }
 
 set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 write_timing_model -library_name $name $views/$name.lib
