@@ -98,8 +98,9 @@ hand-off remain the reference for the phases.
 
 The SPEF files are the sign-off runs' own (``parasitics/SS.spef`` and so
 on). ASAP7 has one rule set, so the three corners' files are equal. The
-Liberty models are written from the flow's extraction with the same rules,
-which leaves out the via resistance that sign-off sets. The SDCs source the
+Liberty models were first written from the flow's own extraction, and are
+now written from the same sign-off parasitics (see Model against flat
+timing). The SDCs source the
 sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
 
 The parasitics and IR results are taken from the runs of ``make signoff``.
@@ -288,13 +289,13 @@ On the same parasitics, the bus and APB ports agree within 0.7 ps and the
 tile outputs within 3.4 ps. The largest differences are on the release
 inputs (``tile*_rel_tag``), up to 10.8 ps pessimistic for setup and 9.1 ps
 optimistic for hold at SS, and their cause was not traced. Against the
-sign-off parasitics, the via resistance lengthens the clock trees in flat
-timing. The inputs gain setup and lose hold there, by 5 to 14 ps on the bus
-inputs and up to 21 ps on the release inputs, where the model's own
-difference adds. The north ``*_ready`` outputs, whose clock-to-output is
-mostly tree, read 9 to 16 ps optimistic for setup in the model. Chip timing
-with the models should therefore keep 2% of the period (23.5 ps) as margin
-on the stripe's output setup and input hold.
+sign-off parasitics, the inputs gained setup and lost hold, by 5 to 14 ps
+on the bus inputs and up to 21 ps on the release inputs, where the model's
+own difference adds. The north ``*_ready`` outputs, whose clock-to-output is
+mostly tree, read 9 to 16 ps optimistic for setup in the model. This was
+put down to the via resistance at first. The trace under Closed design
+found the two extractions' capacitance to differ, and the models handed off
+now come from the sign-off parasitics.
 
 The check was seen to fail once on a bad input. In its first version the
 flat runs at FF read the SS libraries, so the FF model was compared with SS
@@ -325,12 +326,50 @@ levels from the closure build and its sign-off runs, with both manifests.
 ``make handoff-pin-check`` passes: the stripe's 7,393 signal pins of the LEF
 match the GDS in layer and place to 1 nm.
 
-``make handoff-model-check`` fails. Against flat timing on the flow's own
-extraction, from which the models are written, all 14,714 port checks lie
-within 1% of the period at SS and at FF. Against flat timing on the
-sign-off's parasitics, 16 checks at SS and 1 at FF lie beyond the 2%
+``make handoff-model-check`` first failed. Against flat timing on the
+flow's own extraction, from which the models were written, all 14,714 port
+checks lay within 1% of the period at SS and at FF. Against flat timing on
+the sign-off's parasitics, 16 checks at SS and 1 at FF lay beyond the 2%
 tolerance: eight ``tile6_dec_rs2`` inputs and their neighbours, whose hold
-the model gives up to 35.7 ps more slack than flat timing and whose setup up
-to 38.0 ps less. These are inputs that the last hold repair padded with
-delay cells. The cause was not traced, and the models' numbers for those
-ports should be taken from flat timing until it is.
+the model gave up to 35.7 ps more slack than flat timing and whose setup up
+to 38.0 ps less.
+
+Traced on ``tile6_dec_rs2[15]`` (hold at SS, both extractions of the same
+final databases), the path has no delay cell of the last hold repair, as
+had been supposed. It runs from the port buffer straight into the tile and
+through two inverters of the tile's own timing repair, an INVx1 driving a
+long wire. The two extractions differ in capacitance there:
+
+.. code-block:: text
+
+   net                     flow's extraction      sign-off parasitics
+   net3064 (stripe)        8.5 fF, 55.8 ps slew   6.1 fF, 41.1 ps slew
+   u_tile6/net1748         6.2 fF, 85.8 ps slew   5.0 fF, 70.3 ps slew
+   u_tile6/net1747         16.2 fF, 94.8 ps slew  14.5 fF, 82.5 ps slew
+   data arrival            206.5 ps               180.2 ps
+
+The clock path differs by 5 ps only. The weakly driven nets turn the
+capacitance into slew and the slew into delay, so the model, written from
+the larger capacitance, was slower than flat timing on the sign-off's
+parasitics by 26 ps of data arrival on this path.
+
+The hand-off models of both levels are therefore written from the sign-off
+runs' parasitics, the stripe's with the tile's hand-off models inside
+(``PARASITICS`` in the views scripts). The flow's own tile views, which
+the stripe's layout and sign-off read, are unchanged, byte for byte. The
+check now compares with flat timing on the sign-off's parasitics alone, at
+1% of the period, and passes:
+
+.. code-block:: text
+
+   ss, flat on the sign-off parasitics: tolerance 1% of the period (apb_clk 100.0 ps, core_clk 11.8 ps)
+   tile_dec_*    input  setup  1528  -0.4  -9.3  0.3  tile5_dec_rs2[19] (1197.6)
+   tile_rel_*    input  setup   720  -5.4  -9.0 -1.9  tile7_rel_tag[24] (1345.1)
+   pass  14714 checks within 1% of the period
+   ff, flat on the sign-off parasitics: ...
+   pass  14714 checks within 1% of the period
+
+The models written from the flow's extraction are the bad input this
+version of the check was seen to fail on: 1,022 checks outside 1% at SS.
+The largest remaining differences, up to 9.3 ps, are on the decode and
+release inputs and belong to the model itself.
