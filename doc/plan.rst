@@ -654,6 +654,16 @@ constraints give the first the same bound, from the west row-end registers
 to the APB registers only, which no functional path joins. Both hops are
 timed on phase 3 in the shift mode.
 
+The functional constraints of both levels drop setup, and keep hold, on the
+hops into each tile's ``scan_in`` and out of ``scan_out``. At the stripe the
+first is a false path inside ``core_clk``. It holds because ``scan_en`` is
+low in func, and because each tile's ``scan_in[j]`` reaches nothing but the
+SI pin of one scan flip-flop whose SE comes from ``scan_en`` through
+buffers, so that no register takes the hop's value. ``make chains-tile``
+traces this on the routed tile netlist and fails where a scan input reaches
+any other pin, which it was seen to do on a copy with one AND gate's input
+moved onto ``scan_in[0]``.
+
 A stripe chain holds 5,064 to 5,077 registers (eight tile chains of 610 or
 611, 88 or 89 row-end registers at each end, 6 or 7 APB registers and 2 or 4
 synchronizer registers), which is about 51 us per load at 100 MHz. A chain

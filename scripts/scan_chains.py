@@ -45,6 +45,21 @@ def scan_loads(netlist, loads, net, inverted=0, depth=0):
     return found
 
 
+def other_loads(netlist, loads, net, depth=0):
+    """Pins other than scan inputs that a net reaches through buffers and
+    inverters."""
+    found = []
+    if depth > 64:
+        raise ParseError(f'buffer loop behind {net}')
+    for name, pin in loads.get(netlist.net(net), []):
+        master, pins = netlist.cells[name]
+        if (BUFFER.match(master) or INVERTER.match(master)) and pin == 'A':
+            found += other_loads(netlist, loads, pins['Y'], depth + 1)
+        elif not (SCAN_FLOP.match(master) and pin == 'SI'):
+            found.append(f'{name}/{pin}')
+    return found
+
+
 def path_to_port(netlist, loads, net, port, inverted=0, depth=0):
     """Inversions from a net to an output port through buffers, or None."""
     net = netlist.net(net)
@@ -105,6 +120,13 @@ def main():
         port_in = f'scan_in[{j}]'
         port_out = f'scan_out[{j}]'
         found = scan_loads(netlist, loads, port_in)
+
+        # The functional constraints drop setup on the hops into scan_in,
+        # which holds only if nothing but a scan input, ignored while
+        # scan_en is low, reads it.
+        foreign = other_loads(netlist, loads, port_in)
+        if foreign:
+            failures.append(f'chain {j}: {port_in} reaches {", ".join(foreign[:4])}, not only a scan input')
         order = []
         inversions = 0
         problem = None
