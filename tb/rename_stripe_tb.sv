@@ -14,6 +14,7 @@ module rename_stripe_tb;
   localparam int MAX_ERRORS = 20;
   localparam int STREAM_PERIODS = 320;
   localparam int STREAM_OVERLAP = 64;
+  localparam int TOP_SEGMENT = NUM_PREGS - SEGMENT_TAGS;
 
   typedef struct packed {
     logic [WIDTH-1:0] op_valid;
@@ -278,6 +279,7 @@ module rename_stripe_tb;
   // scripted groups, exact fills and ordered releases
   group_t script [TILES][$];
   int fill_left [TILES];
+  int filling_left [TILES];
   int unsigned fill_register [TILES];
   int next_fresh_tag [TILES];
   bit ascending_after_reset = 0;
@@ -301,6 +303,7 @@ module rename_stripe_tb;
   int unsigned words_received [ROWS];
   int unsigned words_dropped [ROWS];
   int unsigned tap_bits_checked = 0;
+  int unsigned top_releases [TILES];
   int unsigned scan_samples = 0;
 
   // scan chain structure and the stream through stitched chains
@@ -418,7 +421,7 @@ module rename_stripe_tb;
       end
     end
 
-    // ten allocations a group, each reading the group before
+    // ten allocations a group, each reading the group before, the last group sized to the free tags left
     if (filling) begin
       group.op_valid = '1;
       group.move = '0;
@@ -429,6 +432,9 @@ module rename_stripe_tb;
         group.rs1[REG_BITS*slot +: REG_BITS] = REG_BITS'(pick(0, WIDTH));
         group.rs2[REG_BITS*slot +: REG_BITS] = REG_BITS'(pick(0, WIDTH));
       end
+      if (filling_left[tile] < WIDTH)
+        group.op_valid = WIDTH'((1 << filling_left[tile]) - 1);
+      filling_left[tile] -= $countones(group.op_valid);
     end
 
     // exactly as many allocations as are left to fill, over every register in turn
@@ -931,14 +937,25 @@ module rename_stripe_tb;
       resolving[tile].delete();
     end
     if (rel_ready[tile] && rel_valid[tile] != 0 && !holding[tile]) begin
+      int freed = 0;
+      logic [TAG_BITS-1:0] last_freed = '0;
       for (int lane = 0; lane < releases_offered[tile]; lane++) begin
         logic [TAG_BITS-1:0] tag = release_queue[tile].pop_front();
         if (tag_count[tile][tag] == 0)
           report_error($sformatf("tile %0d edge %0d: tag %0d released with no mapping left", tile, edge_number, tag));
-        else
+        else begin
           tag_count[tile][tag]--;
+          if (tag_count[tile][tag] == 0) begin
+            freed++;
+            last_freed = tag;
+          end
+        end
         add_count_event(tile, tag, int'(edge_number), int'(edge_number), -1, 0);
       end
+
+      // With no group in flight and this many tags free the list is full, so all ten go to the free vector.
+      if (freed == WIDTH && int'(last_freed) >= TOP_SEGMENT && groups_idle(tile) && free_tag_count(tile) >= LIST_ENTRIES + 2 * WIDTH)
+        top_releases[tile]++;
     end
 
     if (!tile_reset_n)
@@ -1005,7 +1022,7 @@ module rename_stripe_tb;
     for (int tile = 0; tile < TILES; tile++) begin
       // decode: a group offered stays until it is taken
       if (!offering[tile] && (script[tile].size() > 0 || fill_left[tile] > 0 ||
-                              (traffic_on[tile] && (hold_in_reset || chance(dec_rate))))) begin
+                              (traffic_on[tile] && (!filling || filling_left[tile] > 0) && (hold_in_reset || chance(dec_rate))))) begin
         offered[tile] = make_group(tile);
         offering[tile] = 1;
       end
@@ -1416,8 +1433,8 @@ module rename_stripe_tb;
     wait_core(ROW_STAGES + 2);
   endtask
 
-  // with every release made, the tags that no register maps must all be free: ten-allocation groups with
-  // no retirement must take exactly as many of them as whole groups allow, then stall
+  // With every release made, the tags that no register maps must all be free. Ten-allocation groups with
+  // no retirement take exactly these tags, the last group only the ones left.
   task automatic free_capacity();
     int unsigned expected [TILES];
     int unsigned allocated_before [TILES];
@@ -1431,7 +1448,10 @@ module rename_stripe_tb;
           mapped[alias_map[tile][register]] = 1;
           free_tags--;
         end
-      expected[tile] = WIDTH * (free_tags / WIDTH);
+      if (free_tags != free_tag_count(tile))
+        report_error($sformatf("tile %0d: %0d tags unmapped but %0d with no count left", tile, free_tags, free_tag_count(tile)));
+      expected[tile] = free_tags;
+      filling_left[tile] = free_tags;
       allocated_before[tile] = tags_allocated[tile];
     end
     filling = 1;
@@ -1445,12 +1465,128 @@ module rename_stripe_tb;
       wait_core(1);
     set_traffic(0);
     filling = 0;
-    for (int tile = 0; tile < TILES; tile++)
+    for (int tile = 0; tile < TILES; tile++) begin
       if (tags_allocated[tile] - allocated_before[tile] != expected[tile])
-        report_error($sformatf("tile %0d: %0d tags allocated before the stall, expected %0d", tile, tags_allocated[tile] - allocated_before[tile],
+        report_error($sformatf("tile %0d: closing fill allocated %0d of the %0d free tags", tile, tags_allocated[tile] - allocated_before[tile],
                                expected[tile]));
+      for (int tag = 1; tag < NUM_PREGS; tag++)
+        if (tag_count[tile][tag] == 0)
+          report_error($sformatf("tile %0d: tag %0d still free after the closing fill", tile, tag));
+    end
+    top_segment_releases();
+    fill_exact("top-segment");
     retire_hold = 0;
     drain();
+  endtask
+
+  // Each tag of the top segment in turn goes back as the last of ten releases that all free their tags
+  // while the list is full, so that all ten go to the free vector. Runs with every tag taken and retirement
+  // held. The other nine are the previous tags of a group of nine allocations just before.
+  task automatic top_segment_releases();
+    logic [TAG_BITS-1:0] tags [$];
+    logic [TAG_BITS-1:0] top [TILES][$];
+    int unsigned counted [TILES];
+    int unsigned seen [TILES];
+    bit covered [TILES][NUM_PREGS];
+    int rounds = 0;
+
+    // tags below the top segment back, so that the list fills
+    for (int tile = 0; tile < TILES; tile++) begin
+      retire_all(tile, tags);
+      top[tile].delete();
+      foreach (tags[index])
+        if (int'(tags[index]) >= TOP_SEGMENT)
+          top[tile].push_back(tags[index]);
+        else
+          release_queue[tile].push_back(tags[index]);
+    end
+    wait_releases();
+
+    // a group for every register, so that no top-segment tag stays mapped
+    for (int tile = 0; tile < TILES; tile++)
+      fill_left[tile] = ARCH_REGS - 1;
+    wait_settled(40);
+    wait_core(4);
+
+    // Every copy but the last of a top-segment tag goes out with the other tags, so that each top-segment
+    // tag then frees at its one release.
+    for (int tile = 0; tile < TILES; tile++) begin
+      int copies [TAGS];
+      foreach (copies[tag])
+        copies[tag] = 0;
+      retire_all(tile, tags);
+      foreach (top[tile][index])
+        tags.push_back(top[tile][index]);
+      top[tile].delete();
+      foreach (tags[index]) begin
+        copies[tags[index]]++;
+        if (copies[tags[index]] >= tag_count[tile][tags[index]] && int'(tags[index]) >= TOP_SEGMENT)
+          top[tile].push_back(tags[index]);
+        else
+          release_queue[tile].push_back(tags[index]);
+      end
+      counted[tile] = top_releases[tile];
+    end
+    wait_releases();
+
+    // one top-segment tag a round
+    for (int tile = 0; tile < TILES; tile++)
+      if (top[tile].size() > rounds)
+        rounds = top[tile].size();
+    for (int round = 0; round < rounds; round++) begin
+      for (int tile = 0; tile < TILES; tile++)
+        if (top[tile].size() > round)
+          fill_left[tile] = WIDTH - 1;
+      wait_settled(40);
+      wait_core(4);
+      for (int tile = 0; tile < TILES; tile++)
+        if (top[tile].size() > round) begin
+          seen[tile] = top_releases[tile];
+          retire_all(tile, tags);
+          foreach (tags[index])
+            release_queue[tile].push_back(tags[index]);
+          release_queue[tile].push_back(top[tile][round]);
+        end
+      wait_releases();
+      for (int tile = 0; tile < TILES; tile++)
+        if (top[tile].size() > round)
+          covered[tile][top[tile][round]] = top_releases[tile] > seen[tile];
+    end
+
+    for (int tile = 0; tile < TILES; tile++)
+      for (int tag = TOP_SEGMENT; tag < NUM_PREGS; tag++)
+        if (!covered[tile][tag])
+          report_error($sformatf("tile %0d: tag %0d never went back last of ten releases into a full list", tile, tag));
+    $display("top-segment releases into a full list: %0d %0d %0d %0d %0d %0d %0d %0d", top_releases[0] - counted[0], top_releases[1] - counted[1],
+             top_releases[2] - counted[2], top_releases[3] - counted[3], top_releases[4] - counted[4], top_releases[5] - counted[5],
+             top_releases[6] - counted[6], top_releases[7] - counted[7]);
+  endtask
+
+  // no group offered or on its way through the tile
+  function automatic bit groups_idle(int tile);
+    foreach (pending[tile][index])
+      if (!pending[tile][index].wrong_path)
+        return 0;
+    return !offering[tile];
+  endfunction
+
+  function automatic int free_tag_count(int tile);
+    int count = 0;
+    for (int tag = 1; tag < NUM_PREGS; tag++)
+      if (tag_count[tile][tag] == 0)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_settled(int patience);
+    bit settled;
+    last_delivery = edge_number;
+    do begin
+      wait_core(1);
+      settled = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        settled &= tile_settled(tile);
+    end while (!settled && edge_number - last_delivery < patience);
   endtask
 
   function automatic bit tile_settled(int tile);
@@ -1466,7 +1602,6 @@ module rename_stripe_tb;
   task automatic fill_exact(string label);
     int expected [TILES];
     int unsigned allocated_before [TILES];
-    bit settled;
     retire_hold = 1;
     wait_core(4);
     for (int tile = 0; tile < TILES; tile++) begin
@@ -1477,13 +1612,7 @@ module rename_stripe_tb;
       allocated_before[tile] = tags_allocated[tile];
       fill_left[tile] = expected[tile];
     end
-    last_delivery = edge_number;
-    do begin
-      wait_core(1);
-      settled = 1;
-      for (int tile = 0; tile < TILES; tile++)
-        settled &= tile_settled(tile);
-    end while (!settled && edge_number - last_delivery < 40);
+    wait_settled(40);
     for (int tile = 0; tile < TILES; tile++) begin
       int unsigned taken = tags_allocated[tile] - allocated_before[tile];
       fill_left[tile] = 0;
@@ -2154,10 +2283,12 @@ module rename_stripe_tb;
       last_ready_low[tile] = 0;
       first_transfer_after_reset[tile] = 0;
       fill_left[tile] = 0;
+      filling_left[tile] = 0;
       fill_register[tile] = 0;
       groups_delivered[tile] = 0;
       groups_squashed[tile] = 0;
       tags_allocated[tile] = 0;
+      top_releases[tile] = 0;
       checkpoints_used[tile] = '0;
       pattern_elim_on[tile] = 0;
       pattern_elim_off[tile] = 0;
