@@ -239,3 +239,70 @@ the same tag twice in one cycle, which needs a shared tag, is not driven in
 this order. The whole mutant check was not run, because the machine's load
 stayed near 30 and the check takes about 90 minutes, so the sign-off's own
 count of survivors after these tests is still to be measured.
+
+Survivors of the closure build
+==============================
+
+The closure build's whole run of the stripe caught 28 of 30 mutants and 18
+of 20 in control logic. Its draw differs from the one above, since the free
+list and the sharing counts changed, and four mutants survived. Each was
+read in the mutated netlist that the sign-off's mutant check wrote, where the
+switch of each mutant shows which net it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Place
+     - Finding
+   * - 19
+     - ``rename_clock_gate.sv:9``, tile 7
+     - The bus word gate's enable held at 1, as in the earlier draw. Nothing
+       at the ports changes.
+   * - 22
+     - ``rename_free_list.sv:321``, tile 6
+     - ``kept[9]`` held at 0, but only in the term of tag 157 (segment 9,
+       position 13). When tag 157 is the tenth of ten tags freed at one edge
+       and the list has no room for it, it never returns to the free vector
+       and leaks. The closing capacity check counted whole groups of ten and
+       missed the one lost tag, and no run released tag 157 tenth into a full
+       list.
+   * - 100, 105
+     - ``rename_share_count.sv:184``, tiles 7 and 1
+     - The condition of the reset value held at 1, which in the netlist is the
+       enable of the reset assignment of ``count_q[141]`` alone. The
+       assignment then happens at every edge, but the update that follows it
+       under ``rst_n`` high wins, and in reset tag 141 takes 0 either way. The
+       mutant is equivalent to the design, so no test can catch it.
+
+The finding for 100 and 105 rests on reading the two assignments in the
+mutated netlist, not on a machine proof: the sign-off's own equivalence
+attempt on the survivors did not finish within its time limit. The earlier
+hand-applied version, which failed the capacity run, gave every tag a reset
+count of 1, which is not what the draw changed.
+
+For 22, every run with tile traffic now ends with an exact fill, whose last
+group takes only the tags left and which names any tag still free after it.
+A new step then takes the tags of the top segment (144 to 159) out of use and
+releases each in turn as the tenth of ten tags freed at one edge while the
+list is full, the other nine being the previous tags of a nine-allocation
+group just before, and fills exactly again. The bench counts those edges and
+fails if a top-segment tag of any tile never had its turn. A copy of the
+bench outside the repository that counted the free list's own select
+matched that count in all eight tiles.
+
+.. code-block:: text
+
+   top-segment releases into a full list: 16 16 16 16 16 16 16 16
+   931.198 ns ERROR tile 6: top-segment fill allocated 120 of the 128 free tags   (mutant 22, apb_reset)
+   501.958 ns ERROR tile 6: closing fill allocated 120 of the 136 free tags       (mutant 24, stall)
+
+With the mutated netlist compiled against the new bench, mutant 22 fails
+seven of the eleven runs (apb_reset, core_reset, bus_reset, config,
+capacity, stall and workload; the other four drive no tile traffic), and
+100, 105 and the netlist without a mutant pass all eleven. The exact fill
+was also seen failing on mutant 24 in the stall run. The unmapped-count and
+coverage checks of the new step were seen failing only in a broken copy of
+the bench outside the repository. The sign-off's bench check passes all
+eleven runs on the RTL, with ``rtl_simulation_s`` 12.9 (8.97 before).
