@@ -306,3 +306,21 @@ was also seen failing on mutant 24 in the stall run. The unmapped-count and
 coverage checks of the new step were seen failing only in a broken copy of
 the bench outside the repository. The sign-off's bench check passes all
 eleven runs on the RTL, with ``rtl_simulation_s`` 12.9 (8.97 before).
+
+The sign-off's mutant check, run alone on the new bench (``--only
+lock,design,bench,mutants -j 4``, 28 minutes, output in
+``/var/cache/sasebo-rename/out/stripe_mutants_s4``), drew the same 50
+mutants and caught 22 in the bus_reset run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1658 s
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   survivor 19 (all), survivor 100 (control), survivor 105 (control)
+
+Its equivalence attempt on the survivors was stopped by the machine's
+memory (yosys exited with -9), and its search for differences that no
+output uses did not finish within 15 minutes, so the remaining three rest on
+the arguments above.
+
