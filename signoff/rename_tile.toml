@@ -1,5 +1,8 @@
 include = "signoff/rename_tile.limits.toml"
 design = "designs/rename_tile.json"
+# each mode's timing audit at SS runs about an hour on one thread at 118,000
+# cells, and one ran past the 60-minute limit per tool
+patience = 2
 
 [files]
 synth = "build/rename_tile/synth/synth.v"
