@@ -131,6 +131,17 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 2,496
      - `stripe_full_scan`_, `closure_build`_
+   * - release-6597796
+     - both
+     - clean rebuild equal to the closure build; sign-off under the release
+       bars stopped (tile audit time limit, stripe out of memory)
+     - 13.8 (tile), 33.8 (stripe)
+     - 0
+     - 8.6 (tile), 15.6 (stripe)
+     - 0
+     - 0
+     - 11,078 (tile), 2,496 (stripe)
+     - `release_1_0`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -144,10 +155,14 @@ markers. A dash means the stage did not produce the figure.
 .. _free_list_release_path: free_list_release_path.rst
 .. _stripe_full_scan: stripe_full_scan.rst
 .. _closure_build: closure_build.rst
+.. _release_1_0: release_1_0.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
-`tile_bench_first_rtl`_ and `tile_mutants`_.
+`tile_bench_first_rtl`_, `tile_mutants`_ and `stripe_mutant_tests`_, and
+those of the hand-off views in `handoff_views`_.
 
 .. _free_list_timing: free_list_timing.rst
 .. _tile_bench_first_rtl: tile_bench_first_rtl.rst
 .. _tile_mutants: tile_mutants.rst
+.. _stripe_mutant_tests: stripe_mutant_tests.rst
+.. _handoff_views: handoff_views.rst

@@ -1,0 +1,126 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 is cut from a run of ``make signoff`` in a clean clone with an
+empty build folder, with the whole sign-off runs given the release bars
+(``SIGNOFF_FLAGS=--release``). The first such run did not give a release:
+the tile's run stopped one of its timing audits at the time limit. This
+record covers that run and what followed.
+
+Continuous integration
+======================
+
+The CI run before it failed in its early constraint check of the stripe:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 120 s
+         fail paths: 2 of 15 exceptions match no path in any mode: set_max_delay at
+         constraints/rename_stripe/func.sdc:77, set_false_path at constraints/rename_stripe/func.sdc:78
+
+Those two lines bound the chain hop from the west row-end registers into
+the APB registers, which exists only once the chains are stitched at
+placement, and the early check read the synthesized netlist. It now reads
+the stripe's placement (``3_place.def``), after the stripe's floorplan check
+in ``make ci``, and passes there with all 15 exceptions matched.
+
+That run also noted that the stripe's setup exception on the hops into the
+tiles' ``scan_in`` pins, a false path inside ``core_clk``, needs the
+project's proof. The tile's chain check now gives it (see the plan, section
+Chains and lockup latches).
+
+First release run
+=================
+
+Commit 6597796 was cloned into ``/work/release`` with ``build`` linked to an
+empty folder, and built with ``make -k -j8 signoff SIGNOFF_FLAGS=--release``
+at the Makefile's pinned 8 threads and 6 sign-off jobs. ``make signoff``
+now runs its parts side by side: the tile's whole run, its shift
+configuration and its own checks once the tile is built, the stripe's own
+checks and the timed scan simulation once the stripe is built, and the
+stripe's whole run and shift configuration after the tile's whole run.
+
+Both levels were rebuilt from synthesis and came out the same, file for
+file, as the closure build that the sign-off record holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits, both builds
+   * - ``rename_tile/final.def``
+     - 7c60739adcae8cbb
+   * - ``rename_tile/final.v``
+     - f12006cf24e4cd92
+   * - ``rename_tile/views/rename_tile_ss.lib``
+     - d25b57f14aec50a9
+   * - ``rename_stripe/final.def``
+     - 96986dd57b55b395
+   * - ``rename_stripe/final.v``
+     - 97549615a217acfe
+
+The tile took 5 minutes from synthesis to its views and the stripe 3
+minutes more to its GDS. The tile's whole run took 2 hours 33 minutes.
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 9157 s
+         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out);
+         see .../signoff/rename_tile/timing/func/SS/audit.log
+   ERROR exceptions, clocks, constrained: the same audit
+   FAIL  record       13 of 14 items passed, 0 s
+         fail measured: 3 recorded figures were not measured: excepted_endpoints, exceptions, timed_endpoints
+   SIGNOFF FAIL rename_tile (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions, record;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every other check passed with the figures on record (setup +35.4 ps, hold
++9.4 ps, 39.56 mW, mutants 27 of 30 and 19 of 20). The four failed checks
+share the audit of the functional mode at SS, and the record check failed
+on the three figures that audit gives. In the closure build's run the same
+audit had finished just inside the limit: each SS audit runs about an hour
+on one thread at 118,000 cells. The tile's configuration now sets
+``patience = 2``, which doubles every tool's limit, and changes nothing
+that is judged.
+
+The stripe's whole run followed the tile's failed one. It had passed lock,
+design, size, structure, placement, grid, equiv, parasitics, corners,
+electrical, slack (63 of 63 items), crossings, routing, rtl, bench, power
+and macros, and its shift configuration had passed at 317.51 mW, when the
+machine ran out of memory 32 minutes in. A second
+release run of the later commit, a CI run and four timed scan simulations
+had been started beside it, and the kernel stopped the stripe's sign-off
+process (13.5 GB) and the second run's tile sign-off. Neither level has a
+release verdict from this run. A release run must have the machine to
+itself: the stripe's whole run alone takes about 14 GB, the tile's about 11
+GB with up to 3 GB for each of its six timing audits.
+
+The project's own checks all passed in this run: the tile's floorplan,
+chains, scan shift (SCAN PASS, 1,238 cycles), reset, SLVT 24.99% and hold
+cells 2.63%, and the stripe's chains, scan shift from the pins (SCAN PASS,
+10,170 periods), reset from random state, and SLVT 1.7%.
+
+Timed scan simulation
+=====================
+
+The timed shift, capture and shift of the routed stripe ran in this run on
+the final netlists, after the last hold repair, at SS and FF side by side,
+with a full unload of every chain. It read the flow's own extraction of
+both final databases (``SCAN_EN_PARASITICS=extracted``) in place of the
+sign-off's parasitics, so that it could start once the stripe was built.
+That extraction gives somewhat more capacitance on some nets than the
+sign-off's (see Hand-off views, Closed design), and leaves out the via
+resistance that the sign-off sets.
+
+.. code-block:: text
+
+   timed simulation, ff corner, tester rule: 12463 s
+   SCAN_EN PASS 12 chains, 5111 periods from the capture on equal to build/checks/stripe/scan_en/zero.txt, unloaded end to end
+   timed simulation, ss corner, tester rule: 12532 s
+   SCAN_EN PASS 12 chains, 5111 periods from the capture on equal to build/checks/stripe/scan_en/zero.txt, unloaded end to end
+   PASS  scan_en under the tester rule: timed runs at ss ff equal to zero delay
+
+Each took three and a half hours on the loaded machine. The run with the
+tester rule broken was not repeated on these netlists; it failed with
+11,983 mismatches on the closure build's netlist before its last hold
+repair (Stripe scan_en timed simulation).
