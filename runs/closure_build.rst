@@ -185,7 +185,8 @@ Two further faults were found after the figures above:
 The timed scan_en simulation (see Stripe scan_en timed simulation) ran on
 the netlist before this last repair. The repair's delay cells sit on paths
 from the row-end bus inputs and the tiles' north inputs, which that
-simulation holds idle. It was not run again on the final netlist.
+simulation holds idle. It ran again on the final netlists in the first
+release run and passed at both corners (see Release 1.0).
 
 Sign-off
 ========

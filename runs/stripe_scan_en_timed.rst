@@ -199,7 +199,9 @@ sign-off run on the same layout, whose SPEF equals the whole run's but for
 its date line). The stripe's netlist was the one before the last hold
 repair on routed wires, which added 1,160 delay cells on the row-end bus
 inputs and the tiles' north inputs (see Closure build); the simulation holds
-those inputs idle, and it was not run again on the final netlist.
+those inputs idle. It ran again on the final netlists in the first
+release run, on the flow's own extraction, and passed at both corners (see
+Release 1.0).
 
 .. list-table::
    :header-rows: 1
