@@ -771,9 +771,10 @@ Without the rule, a ``scan_en`` change that arrives between phase edges lets
 the eastern columns shift once more while the western ones capture. The
 captured data are then wrong on good parts, and static timing does not see
 it, because it holds ``scan_en`` constant in each mode. A timed simulation
-of the routed stripe at SS gives the zero-delay unload under the rule and
-3,437 wrong bits with it broken (the run record Stripe second sign-off
-runs).
+of the final routed stripe and tiles gives the zero-delay unload of every
+chain under the rule at SS and at FF (the run record Release 1.0), and a
+run with the rule broken gave 11,983 wrong bits (the run record Stripe
+scan_en timed simulation).
 
 Paths the chiplet adds
 ----------------------
