@@ -264,7 +264,8 @@ ci-stripe: tile-views
 # tile's own run. The scan-shift power configurations, the own checks and
 # the timed scan_en simulation run beside them, the last on the flow's own
 # extraction so that it need not wait for the sign-off's parasitics. Flat
-# timing on those parasitics and the hand-off views come last.
+# timing on those parasitics, the hand-off views and their checks against
+# the layout come last.
 # SIGNOFF_FLAGS=--release gives both whole runs the release bars. A whole
 # run's exit status is kept, so that the stripe's run follows a failed
 # tile's, and the target fails on it before the hand-off.
@@ -279,6 +280,8 @@ signoff: signoff-tile signoff-tile-shift signoff-tile-checks signoff-stripe sign
 	  code=$$(cat build/signoff/$$level.status); echo "$$level: sign-off exit status $$code"; test "$$code" = 0 || status=1; \
 	done; test $$status = 0
 	$(MAKE) handoff
+	$(MAKE) handoff-pin-check PIN_CHECK_LEVEL=$(TILE)
+	$(MAKE) handoff-pin-check handoff-model-check
 
 signoff-tile: tile
 	@mkdir -p build/signoff
