@@ -79,7 +79,7 @@ Every other check passed with the figures on record (setup +35.4 ps, hold
 share the audit of the functional mode at SS, and the record check failed
 on the three figures that audit gives. In the closure build's run the same
 audit had finished just inside the limit: each SS audit runs about an hour
-on one thread at 118,000 cells. The tile's configuration now sets
+on one thread at 118,000 cells (see Audit time at the tile). The tile's configuration now sets
 ``patience = 2``, which doubles every tool's limit, and changes nothing
 that is judged.
 
@@ -124,3 +124,14 @@ Each took three and a half hours on the loaded machine. The run with the
 tester rule broken was not repeated on these netlists; it failed with
 11,983 mismatches on the closure build's netlist before its last hold
 repair (Stripe scan_en timed simulation).
+
+Audit time at the tile
+======================
+
+A timing-only run of the tile with the new limit (``--only
+sdc,clocks,constrained,exceptions -j 6``, on the same layout, with no other
+run on the machine but its own) timed the audits: the functional one at SS
+took 61.5 minutes, past the old limit, and the shift one 58 minutes. The
+capture audit started only once those two had ended, as in the release
+run, and had not finished when this record was written. A whole tile run
+therefore takes about two and a half hours.
