@@ -748,7 +748,11 @@ so the cells need about 9,570 um\ :sup:`2`. At 52% the core is
 18,400 um\ :sup:`2`, which at 2:1 gives a core of 191.7 x 95.9 um and a die of
 196.0 x 98.0 um. The outline was frozen with the RTL. The release path
 added after that raised the placed utilization from 52.4% to 58.9%, and the
-routed tile uses 60.3% of its core. The stripe is 823.1 x 212.0 um.
+routed tile uses 60.3% of its core. Three attempts to reach 52% inside the
+locked outline, by synthesis for area, by repair priced for area and by
+letting synthesis merge registers, placed the tile at 57.0%, 57.9% and
+53.3% at best (Tile utilization run record): the scan-swapped netlist
+alone fills 52.8% of the core. The stripe is 823.1 x 212.0 um.
 
 Cell counts
 -----------

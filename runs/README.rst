@@ -142,6 +142,46 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 11,078 (tile), 2,496 (stripe)
      - `release_1_0`_
+   * - area-synthesis
+     - tile
+     - placement
+     - 24.6
+     - 0
+     - 5.4
+     - 0
+     - -
+     - 8,940 synthesis; 10,477 placed (57.0%)
+     - `tile_utilization`_
+   * - area-repair-price
+     - tile
+     - placement
+     - 22.4
+     - 0
+     - 5.3
+     - 0
+     - -
+     - 10,639 placed (57.9%)
+     - `tile_utilization`_
+   * - area-registers-not-kept
+     - tile
+     - placement
+     - -47.9
+     - -454.0
+     - 5.5
+     - 0
+     - -
+     - 8,408 synthesis; 9,760 placed (53.1%)
+     - `tile_utilization`_
+   * - area-registers-not-kept-3b
+     - tile
+     - placement
+     - 19.4
+     - 0
+     - 5.6
+     - 0
+     - -
+     - 9,796 placed (53.3%)
+     - `tile_utilization`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -156,6 +196,7 @@ markers. A dash means the stage did not produce the figure.
 .. _stripe_full_scan: stripe_full_scan.rst
 .. _closure_build: closure_build.rst
 .. _release_1_0: release_1_0.rst
+.. _tile_utilization: tile_utilization.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_, `tile_mutants`_ and `stripe_mutant_tests`_, and
