@@ -142,6 +142,17 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 11,078 (tile), 2,496 (stripe)
      - `release_1_0`_
+   * - release-8047486
+     - both
+     - clean rebuild equal to the closure build; sign-off under the release
+       bars: SIGNOFF PASS at both levels, flat timing, hand-off
+     - 13.8 (tile), 33.8 (stripe)
+     - 0
+     - 8.6 (tile), 15.6 (stripe)
+     - 0
+     - 0
+     - 11,078 (tile), 2,496 (stripe)
+     - `release_1_0`_
    * - area-synthesis
      - tile
      - placement
