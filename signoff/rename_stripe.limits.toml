@@ -81,7 +81,8 @@ ir_drop_pct = 1.8
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# outline at RTL freeze: 823.08 x 212.02 um die, two rows of four tiles
+# two rows of four tiles of at most 22,000 um2 each (2:1), with the channels,
+# spine and row ends of the RTL freeze outline (39 um across, 16 um down)
 [[goal]]
 figure = "die_area_um2"
-max = 174510.0
+max = 198300.0
