@@ -207,13 +207,13 @@ $(TILE_VIEWS) &: $(TILE_BUILD)/final.odb $(TILE_SDC_ALL) $(TILE_FLOW)/views.tcl
 	done
 tile-views: $(TILE_VIEWS)
 
-# the CI flow, through global placement and scan stitching, held to its
-# constraints, supplies and floorplan
-ci-flow: $(TILE_BUILD)/5_scan_stitch.odb
+# the CI flow, through placement, held to its constraints, supplies and
+# floorplan
+ci-flow: $(TILE_BUILD)/6_place.odb
 	@mkdir -p $(TILE_BUILD)/reports
-	STAGE=5_scan_stitch MODE=func STRICT=1 $(PNR_RUN) $(TILE_FLOW)/report.tcl > $(TILE_BUILD)/reports/ci_flow.rpt 2>&1 \
+	STAGE=6_place MODE=func STRICT=1 $(PNR_RUN) $(TILE_FLOW)/report.tcl > $(TILE_BUILD)/reports/ci_flow.rpt 2>&1 \
 	  || { tail -30 $(TILE_BUILD)/reports/ci_flow.rpt; exit 1; }
-	$(MAKE) tile-check CHECK_STAGE=5_scan_stitch
+	$(MAKE) tile-check CHECK_STAGE=6_place
 
 # equivalence of the stitched netlist with the synthesized RTL, from reset,
 # with scan_en held low, run in the real folder behind the build link
@@ -237,8 +237,9 @@ clean-tile:
 -include flow/rename_stripe.mk
 
 # continuous integration: function and the lock at both levels, the tile's
-# flow through scan stitching with its equivalence proof and floorplan check,
-# the stripe's floorplan check, and the early constraint check of both levels
+# flow through placement with its floorplan check, the equivalence proof of
+# the stitched netlist, the stripe's floorplan check, and the early
+# constraint check of both levels
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 .PHONY: ci ci-function ci-early ci-stripe

@@ -1,6 +1,7 @@
 source flow/rename_stripe/settings.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
-read_db $build/$stage.odb
+# CHECK_DB names another database of that stage, such as a test case
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/$stage.odb"}]
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -53,39 +54,68 @@ foreach number {0 1 2 3 4 5 6 7} {
 }
 
 # outline
+lassign $planned_tile planned_tile_width planned_tile_height
+check {[near $tile_width $planned_tile_width 0.001] && [near $tile_height $planned_tile_height 0.001]} \
+  [format "tile outline %.3f x %.3f um (planned %.3f x %.3f)" $tile_width $tile_height $planned_tile_width $planned_tile_height]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set planned_width [expr {2 * $row_end + 4 * $tile_width + 3 * $plain_channel}]
-set planned_height [expr {2 * $buffer_strip + 2 * $tile_height + $spine_channel}]
+set planned_width [expr {2 * $row_end + 4 * $planned_tile_width + 3 * $plain_channel}]
+set planned_height [expr {2 * $buffer_strip + 2 * $planned_tile_height + $spine_channel}]
 check {[near $die_width $planned_width 0.01] && [near $die_height $planned_height 0.01]} \
-  [format "outline %.3f x %.3f um from a %.3f x %.3f um tile (planned %.3f x %.3f)" \
-    $die_width $die_height $tile_width $tile_height $planned_width $planned_height]
+  [format "outline %.3f x %.3f um (planned %.3f x %.3f)" $die_width $die_height $planned_width $planned_height]
 
-# rows, columns and channels
-# Tile N stands in row N / 4 (row 0 north) and column N % 4 (column 0 west).
+# tile positions
+# Tile N stands in row N / 4 (row 0 north) and column N % 4 (column 0 west), each within the 0.2 um that track
+# alignment may move it, and a row only toward the spine.
+set astray {}
+foreach number {0 1 2 3 4 5 6 7} {
+  lassign [dict get $boxes $number] x0 y0 x1 y1
+  set column [expr {$number % 4}]
+  set x [expr {$row_end + $column * ($planned_tile_width + $plain_channel)}]
+  if {$number < 4} {
+    set y [expr {$planned_height - $buffer_strip - $planned_tile_height}]
+    set rises [expr {$y - $y0}]
+  } else {
+    set y $buffer_strip
+    set rises [expr {$y0 - $y}]
+  }
+  if {![near $x0 $x] || $rises < -0.001 || $rises > 0.2} {
+    lappend astray [format "u_tile%d at (%.3f, %.3f) for (%.3f, %.3f)" $number $x0 $y0 $x $y]
+  }
+}
+check {![llength $astray]} "tile positions: [expr {8 - [llength $astray]}] of 8 tiles at their planned origins[expr {[llength $astray] ? " ([join $astray {, }])" : ""}]"
+
+# channels
+set widths {}
+set wrong {}
 foreach number {0 1 2 3} {
   lassign [dict get $boxes $number] x0 y0 x1 y1
   lassign [dict get $boxes [expr {$number + 4}]] u0 v0 u1 v1
-  check {[near $x0 $u0 0.001] && $v1 < $y0} "column $number: u_tile$number stands above u_tile[expr {$number + 4}]"
+  if {![near $x0 $u0 0.001] || $v1 >= $y0} { lappend wrong "column $number not aligned" }
 }
 foreach row {0 1} {
   set first [expr {4 * $row}]
   lassign [dict get $boxes $first] x0 y0 x1 y1
   lassign [dict get $boxes [expr {$first + 3}]] u0 v0 u1 v1
-  check {[near $x0 $row_end] && [near [expr {$die_width - $u1}] $row_end]} \
-    [format "row %d ends %.3f and %.3f um wide (planned %.1f)" $row $x0 [expr {$die_width - $u1}] $row_end]
+  foreach end [list $x0 [expr {$die_width - $u1}]] {
+    if {![near $end $row_end]} { lappend wrong [format "row %d end %.3f um" $row $end] }
+  }
   set edge [expr {$row == 0 ? $die_height - $y1 : $y0}]
-  check {[near $edge $buffer_strip]} [format "row %d north edges %.3f um inside the die (planned %.1f)" $row $edge $buffer_strip]
+  if {![near $edge $buffer_strip]} { lappend wrong [format "row %d edge %.3f um inside the die" $row $edge] }
   for {set column 0} {$column < 3} {incr column} {
     set west [expr {$first + $column}]
     set gap [expr {[lindex [dict get $boxes [expr {$west + 1}]] 0] - [lindex [dict get $boxes $west] 2]}]
-    check {$gap > 0 && $gap <= $channel_limit && [near $gap $plain_channel]} \
-      [format "plain channel u_tile%d to u_tile%d %.3f um (planned %.1f, at most %.1f)" $west [expr {$west + 1}] $gap $plain_channel $channel_limit]
+    lappend widths $gap
+    if {$gap <= 0 || $gap > $channel_limit || ![near $gap $plain_channel]} {
+      lappend wrong [format "u_tile%d to u_tile%d %.3f um" $west [expr {$west + 1}] $gap]
+    }
   }
 }
 set spine [expr {[lindex [dict get $boxes 0] 1] - [lindex [dict get $boxes 4] 3]}]
-check {$spine > 0 && $spine <= $channel_limit && [near $spine $spine_channel]} \
-  [format "spine channel %.3f um (planned %.1f, at most %.1f)" $spine $spine_channel $channel_limit]
+if {$spine <= 0 || $spine > $channel_limit || ![near $spine $spine_channel]} { lappend wrong [format "spine %.3f um" $spine] }
+check {![llength $wrong]} [format "channels: plain %.3f to %.3f um (planned %.1f), spine %.3f um (planned %.1f), all at most %.1f, row ends %.1f and edges %.1f um as planned%s" \
+  [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths] $plain_channel $spine $spine_channel $channel_limit \
+  $row_end $buffer_strip [expr {[llength $wrong] ? " (off: [join $wrong {, }])" : ""}]]
 
 # keep-outs and cells
 set blocked {}

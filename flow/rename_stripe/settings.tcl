@@ -25,7 +25,9 @@ set modes [dict create \
   capture constraints/rename_stripe/capture.sdc]
 
 # floorplan
-# The outline follows the tile abstract: two rows of four tiles, with these channels and margins in microns.
+# The outline follows the tile abstract: two rows of four tiles, with these channels and margins in microns. The
+# tile's planned die is 208.44 x 104.22 um, which its floorplan derives from the placed cell area at 52%.
+set planned_tile {208.44 104.22}
 set row_end 12.0
 set plain_channel 5.0
 set spine_channel 10.0

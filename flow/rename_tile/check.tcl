@@ -1,6 +1,7 @@
 source flow/rename_tile/settings.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_place"}]
-read_db $build/$stage.odb
+# CHECK_DB names another database of that stage, such as a test case
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/$stage.odb"}]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -33,14 +34,24 @@ check {abs($die_ratio - $aspect) < 0.02 * $aspect && abs($core_ratio - $aspect) 
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set planned [expr {$planned_cell_area / $core_area}]
-check {abs($planned - $utilisation) < 0.01} [format "floorplan utilisation %.1f%% of the core for the planned %.0f um2" [expr {100 * $planned}] $planned_cell_area]
+check {abs($planned - $utilisation) < $utilisation_tolerance} [format "floorplan utilisation %.1f%% of the core for the planned %.0f um2" [expr {100 * $planned}] $planned_cell_area]
 
+# Utilization is the area of every placed cell, taps and port buffers
+# included, over the core. Placement is judged, since the clock tree, hold
+# repair and fill come after it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "info  %s utilisation %.1f%% (%.0f um2 of cells and taps)" $stage [expr {100 * $cell_area / $core_area}] $cell_area]
+set used [expr {$cell_area / $core_area}]
+if {$stage eq "6_place"} {
+  check {abs($used - $utilisation) <= $utilisation_tolerance} [format "placed utilization %.1f%% at %s (%.0f um2 of cells and taps), %.0f%% within %.0f point" \
+    [expr {100 * $used}] $stage $cell_area [expr {100 * $utilisation}] [expr {100 * $utilisation_tolerance}]]
+} else {
+  puts [format "info  %s utilization %.1f%% (%.0f um2 of cells and taps); placed utilization is judged at 6_place" $stage [expr {100 * $used}] $cell_area]
+}
 
 # pins
 proc pin_of {name} {

@@ -20,11 +20,11 @@ set modes [dict create \
   capture constraints/rename_tile/capture.sdc]
 
 # floorplan
-# Synthesis at 160 tags gave 8,164 um2 of cells with 7,345 flops. Scan flops
-# add about 0.073 um2 a flop (8,700 um2), and placement repair about 10%,
-# so the outline is sized for 9,570 um2 at 52%.
-set planned_cell_area 9570
+# The release-path netlist placed at 10,817 um2 of cells and taps in the
+# first outline (6_place, release 1.0), so the core holds that at 52%.
+set planned_cell_area 10817
 set utilisation 0.52
+set utilisation_tolerance 0.01
 set aspect 2.0
 set core_margin 1.08
 set row_height 0.27
