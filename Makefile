@@ -169,9 +169,15 @@ $(TILE_BUILD)/stamps/route: $(TILE_BUILD)/7_cts.odb $(TILE_FLOW)/route.tcl $(LAY
 $(TILE_BUILD)/8_route.odb: $(TILE_BUILD)/stamps/route
 	$(call layout_step,route,8_route)
 
+# the last repair, on the extracted wires of the routed database
+$(TILE_BUILD)/stamps/eco: $(TILE_BUILD)/8_route.odb $(TILE_FLOW)/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/stamps/eco
+	$(call layout_step,eco,8_eco)
+
 # The final database, DEF and netlist are written before any extraction.
 TILE_FINAL := $(addprefix $(TILE_BUILD)/final,.odb .def .v)
-$(TILE_FINAL) &: $(TILE_BUILD)/8_route.odb $(TILE_FLOW)/finish.tcl $(LAYOUT_COMMON)
+$(TILE_FINAL) &: $(TILE_BUILD)/8_eco.odb $(TILE_FLOW)/finish.tcl $(LAYOUT_COMMON)
 	$(call layout_step,finish,9_finish)
 route: $(TILE_FINAL) $(foreach mode,func shift capture,$(TILE_BUILD)/reports/final_$(mode).summary)
 

@@ -32,5 +32,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+widen_reset_paths
 
 write_db $build/7_cts.odb

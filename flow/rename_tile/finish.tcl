@@ -1,5 +1,5 @@
 source flow/rename_tile/settings.tcl
-load_stage 8_route
+load_stage 8_eco
 
 # The scan enable tree names each buffer and its net alike, which netlist
 # readers refuse, so such nets get a name of their own.

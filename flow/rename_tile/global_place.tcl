@@ -10,9 +10,16 @@ unset_case_analysis [get_ports scan_en]
 # port buffers
 buffer_ports -inputs -outputs
 
+# The ready and valid outputs are a register ANDed with rst_n, which crosses
+# the tile to reach them within the port budgets, so their gates drive the
+# pins without a buffer of their own.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach port $reset_outputs { lappend port_buffers [[[[$block findBTerm $port] getNet] getFirstOutput] getInst] getName] }
+remove_buffers [get_cells $port_buffers]
+
 # The bus output buffers stand in a column at the east edge, across the
 # tile from the bus registers.
-set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffers {}
 set area 0.0

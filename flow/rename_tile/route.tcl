@@ -19,6 +19,12 @@ set_opt_config -area_per_period $area_per_period
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+# Setup repair on the global routes swaps many cells to SLVT for a few ps,
+# which took the tile past its SLVT share. Cells on paths with slack beyond
+# the margin go back to slower thresholds, and setup is repaired again.
+repair_timing -recover_power 100 -setup_margin $recover_margin
+repair_timing -setup -repair_tns 100
+widen_reset_paths
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/8_route_congestion.rpt
 estimate_parasitics -global_routing

@@ -88,8 +88,37 @@ set area_per_period 10
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set hold_margin 10
+set recover_margin 20
 set slvt_share_limit 0.25
 set hold_buffer_share_limit 0.08
+
+# reset to the ready and valid outputs
+# Each of these outputs is its register ANDed with rst_n, so rst_n crosses
+# the tile from the south pins to the north pins within its port budgets.
+# The nets of those paths take twice the width and spacing, which puts them
+# about 7 ps sooner on the global routes. Repair may put new nets on them,
+# so the rule is given again after each repair.
+set reset_outputs {ren_valid dec_ready rel_ready br_ready}
+proc widen_reset_paths {} {
+  global reset_outputs
+  if {[[ord::get_db_block] findNonDefaultRule reset_path] eq "NULL"} {
+    create_ndr -name reset_path -width *2 -spacing *2
+  }
+  set nets {}
+  foreach port $reset_outputs {
+    set path [find_timing_paths -from [get_ports rst_n] -to [get_ports $port] -corner ss]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] eq "output" || [string first / $name] < 0} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets { assign_ndr -ndr reset_path -net $net }
+  puts "reset paths: [llength $nets] nets at twice the width and spacing"
+}
 
 # design loading for every stage
 proc load_libraries {} {
