@@ -78,16 +78,23 @@ def path_to_port(netlist, loads, net, port, inverted=0, depth=0):
 
 
 def reaches_port(netlist, drivers, net, port):
-    """Whether a net is driven from an input port through buffers alone."""
+    """Whether a net is driven from an input port through buffers alone.
+
+    Repair may put a pair of inverters where a buffer was, so inverters
+    count as long as the path inverts an even number of times.
+    """
+    inversions = 0
     for _ in range(64):
         net = netlist.net(net)
         if net == port:
-            return True
+            return inversions % 2 == 0
         if net not in drivers:
             return False
         name, pin = drivers[net]
         master, pins = netlist.cells[name]
-        if not BUFFER.match(master):
+        if INVERTER.match(master):
+            inversions += 1
+        elif not BUFFER.match(master):
             return False
         net = pins.get('A')
     return False
