@@ -24,6 +24,9 @@ report_clock_skew -hold
 set_opt_config -area_per_period $area_per_period
 repair_design
 repair_timing -setup -repair_tns 100
+# as in route repair, slack beyond the margin goes back to slower thresholds
+repair_timing -recover_power 100 -setup_margin $recover_margin
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
