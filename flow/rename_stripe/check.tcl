@@ -111,8 +111,11 @@ foreach row {0 1} {
     }
   }
 }
+# Both rows may move 0.2 um toward the spine, so it may close by 0.4 um.
 set spine [expr {[lindex [dict get $boxes 0] 1] - [lindex [dict get $boxes 4] 3]}]
-if {$spine <= 0 || $spine > $channel_limit || ![near $spine $spine_channel]} { lappend wrong [format "spine %.3f um" $spine] }
+if {$spine <= 0 || $spine > $channel_limit || $spine > $spine_channel + 0.001 || $spine < $spine_channel - 0.401} {
+  lappend wrong [format "spine %.3f um" $spine]
+}
 check {![llength $wrong]} [format "channels: plain %.3f to %.3f um (planned %.1f), spine %.3f um (planned %.1f), all at most %.1f, row ends %.1f and edges %.1f um as planned%s" \
   [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths] $plain_channel $spine $spine_channel $channel_limit \
   $row_end $buffer_strip [expr {[llength $wrong] ? " (off: [join $wrong {, }])" : ""}]]

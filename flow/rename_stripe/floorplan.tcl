@@ -41,6 +41,8 @@ source $platform/openRoad/make_tracks.tcl
 # Each copy moves by at most 0.2 um to put the most edge pins on the stripe's tracks, and a row moves toward the
 # spine only, so the spine channel never grows. With the kit's offsets of M4 and M6 tracks a mirrored copy can't have
 # the pins of both layers on track: the search puts the larger share on track and prints how far the rest lie off.
+# The router reached the first mirrored tile's west pins when the rest lay 8 nm below their tracks and found no
+# access to them 8 nm above, so of two equal offsets the one below is taken.
 proc track_pattern {layer axis} {
   set grid [[ord::get_db_block] findTrackGrid $layer]
   if {$axis eq "y"} {
@@ -97,18 +99,22 @@ proc aligned_origin {master orientation axis nominal low high} {
   for {set origin $low} {$origin <= $high} {incr origin} {
     set hits 0
     set residue 0
+    set above 0
     foreach pin $pins {
       lassign $pin layer centre
       lassign [dict get $patterns $layer] start count step
       set at [expr {$flipped ? $origin + $size - $centre : $origin + $centre}]
       set offset [expr {($at - $start) % $step}]
+      if {$offset > 0 && $offset < $step / 2} {
+        incr above
+      }
       set offset [expr {min($offset, $step - $offset)}]
       if {$offset == 0} {
         incr hits
       }
       incr residue $offset
     }
-    set score [list $hits [expr {-$residue}] [expr {-abs($origin - $nominal)}]]
+    set score [list $hits [expr {-$residue}] [expr {-$above}] [expr {-abs($origin - $nominal)}]]
     if {$best eq "" || [score_above $score [lindex $best 1]]} {
       set best [list $origin $score [llength $pins]]
     }

@@ -70,8 +70,10 @@ set tile_clock_window {-55 45}
 
 # core_clk trunk
 # Buffers at most this far apart in microns, on double width and spacing, along the spine channel on M6 and down on M7.
+# The feed from the pin to the middle of the channel is 111.4 um, and the plain channel it crosses has no rows for a
+# buffer halfway, so it is one step.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_reach 110.0
+set trunk_reach 115.0
 set trunk_layers M6-M7
 set clock_leaf_layers {M4 M5}
 

@@ -18,7 +18,11 @@ set earlier [dict create]
 foreach inst [$block getInsts] {
   dict set earlier [$inst getName] 1
 }
-repair_hold $test_hold_margin
+# These cells also lie on functional paths from the core reset to the
+# synchronizers. Delay cells slow down about three times from FF to SS: a
+# chain of them that gave 325 ps of hold at FF took those paths 33 ps past
+# the period at SS. The test modes' repair therefore uses buffers alone.
+repair_timing -hold -hold_margin $test_hold_margin -max_buffer_percent $hold_buffer_percent {*}$::env(HOLD_ARGS)
 
 # The functional mode has no hold check on most of these paths, so its later repairs would make these cells faster
 # or take them out. They are kept as they are.
