@@ -261,3 +261,89 @@ Two figures of the plan were also corrected. The pipeline registers come to
 about 2,100 bits rather than 1,300. The allocate-stage loop has about 950 ps
 with RVT scan flip-flops rather than 1,000 ps, and the stall mux on its state
 must fit within it.
+
+Outline at 52%
+==============
+
+The outline derived from the placed cells (the plan's section Tile area and
+outline) and the stripe around it were given, with the requirements alone,
+to a reviewer who had no part in them. The review recomputed the outline,
+the rows and sites, the utilization window, the pin edges, the stripe's
+outline, the bump array, the trunk's spans and the port budgets, and found
+them to hold. It found the faults below, and the plan was changed as the
+third column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 30 21
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The reset's path to the ready and valid outputs grew on the stripe
+       side too. One core reset synchronizer near the column 0 mux feeds
+       all eight tiles, now 320 um from tiles 3 and 7 (283 um before), and
+       the plan gave no input budget for ``rst_n``, so the 100 ps left in
+       the tile could not be derived.
+     - high
+     - The plan now derives the path from the 300 ps input budget of
+       ``rst_n`` and gives each output's slack. The stripe's side is timed
+       by the stripe's own constraints through the tile's views and by flat
+       timing. A reset register in each tile, which the review proposed,
+       would delay reset by an edge and change the released RTL, so it was
+       not taken.
+     - tile timing (``ren_valid`` +22.4 ps at SS), the stripe's sign-off
+       timing and ``make flat-timing``
+   * - The four reset-gated pins had no stated place. If ``dec_ready`` sits
+       at the west end of the north edge, its reset path is about 204 um,
+       twice the straight crossing.
+     - medium
+     - The plan lists the four pins with their places and budgets.
+       ``dec_ready`` is at x 2.6 um with a 650 ps budget and +41.0 ps.
+     - tile timing, the floorplan check of pin order
+   * - The wide-net rule named no nets. ``rst_n`` feeds the reset of most
+       registers, and repair builds a tree on it.
+     - medium
+     - The rule takes the nets of the worst path from ``rst_n`` to each of
+       the four outputs, found again after every repair (11 nets on the
+       routed tile).
+     - the layout logs of the clock-tree, route and last repair stages
+   * - The channel check as stated did not hold the 10 um limit, and two
+       rows each 0.2 um from the spine would give 10.4 um. Two tiles moved
+       apart by their alignment would also fail a 0.2 um tolerance on a
+       plain channel.
+     - medium
+     - Rows move only toward the spine, the spine stays between 9.6 and
+       10 um, plain channels within 0.4 um of 5 um, and every channel at
+       most 10 um, in the stripe's floorplan check.
+     - the stripe's floorplan check, and its test case with a tile moved
+   * - The SLVT margin named no count. 24% of all cells with fill and
+       decaps counted could hide 29% of the logic cells.
+     - medium
+     - SLVT is counted over the logic cells of each level's routed layout,
+       without taps, fill and decaps, at both levels.
+     - ``make slvt-tile`` and ``make slvt-stripe`` (22.8% and 1.3%)
+   * - Figures stale after the change: 60% routed utilization in Cell
+       counts, and 6.5 um of a 10 um spine for the west pins.
+     - low
+     - Corrected to 52.9% routed, and 6.7 um of the 9.77 um spine.
+     - a reading of the plan
+   * - The trunk's 115 um step was asserted from the missing rows, not from
+       the slew it gives.
+     - low
+     - The plan gives the trunk's slowest edge, 61.1 ps at SS.
+     - the stripe's sign-off slew check
+   * - The clock figures were the layout flow's, and did not say which mean
+       the tile offsets are taken from.
+     - low
+     - The figures are those of the stripe's own registers' mean, as the
+       tile clock window is defined. The sign-off parasitics' figures
+       replace them once ``make clock-figures`` has run on them.
+     - ``make clock-figures``
+   * - The 22,000 and 198,300 um\ :sup:`2` die goals were given without
+       their source.
+     - low
+     - The plan states them as the locked goals that follow the 52%
+       outline, and the goals they replaced.
+     - the sign-off's lock check

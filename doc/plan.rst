@@ -742,17 +742,103 @@ twice that. At 192 tags it gave 71,861 cells and 8,955 um\ :sup:`2`, so
 ``NUM_PREGS`` is set to 160, the lowest size allowed, which gives 62,018 cells,
 7,345 registers and 8,164 um\ :sup:`2` at the slow corner.
 
-The outline is sized from that synthesis. The scan swap adds about
-0.073 um\ :sup:`2` for each of the 7,345 flops, and placement repair about 10%,
-so the cells need about 9,570 um\ :sup:`2`. At 52% the core is
-18,400 um\ :sup:`2`, which at 2:1 gives a core of 191.7 x 95.9 um and a die of
-196.0 x 98.0 um. The outline was frozen with the RTL. The release path
-added after that raised the placed utilization from 52.4% to 58.9%, and the
-routed tile uses 60.3% of its core. Three attempts to reach 52% inside the
-locked outline, by synthesis for area, by repair priced for area and by
-letting synthesis merge registers, placed the tile at 57.0%, 57.9% and
-53.3% at best (Tile utilization run record): the scan-swapped netlist
-alone fills 52.8% of the core. The stripe is 823.1 x 212.0 um.
+The first outline was sized from that synthesis for 9,570 um\ :sup:`2` of
+cells, a die of 196.02 x 98.01 um. The free list's release path, added after
+the RTL freeze, grew the placed cells to 10,817 um\ :sup:`2` (cells and taps
+at ``6_place`` in release 1.0), 58.9% of that core. The outline is now
+derived from that measured placement.
+
+Utilization is the area of every placed cell, taps and port buffers
+included, over the core area, judged at ``6_place``. Fill and decap cells
+are left out, and the clock tree and hold repair come after it. The
+floorplan check holds it at 52% within one point (51% to 53%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - From
+   * - Placed cells
+     - 10,817 um\ :sup:`2`
+     - release 1.0, ``6_place``
+   * - Core at 52%
+     - 20,802 um\ :sup:`2`
+     - 10,817 / 0.52
+   * - Core height
+     - 102.06 um (378 rows)
+     - square root of half the core, to whole 0.27 um rows
+   * - Core width
+     - 204.12 um (3,780 sites)
+     - twice the height, to whole 0.054 um sites
+   * - Core margins
+     - 1.08 um north and south, 2.16 um east and west
+     - as before, so the die keeps the 2:1 shape
+   * - Die
+     - 208.44 x 104.22 um, 21,723.6 um\ :sup:`2`
+     - at most 22,000 um\ :sup:`2`
+   * - Planned utilization
+     - 51.9% of the 20,832.5 um\ :sup:`2` core
+     - 10,817 um\ :sup:`2` of cells
+
+The pins, bands, straps, tap rows and chains follow the outline: the pin
+slots are the same tracks of the new edges, the unit bands are shares of the
+core, the M5 and M6 straps keep their 5.4 um pitch and the tap cells their
+25 um spacing. In the new outline the tile placed at 51.9% and routed at
+52.9% (run record Tile and stripe in the 52% outline).
+
+The die-area goals of the limits follow this outline: at most 22,000 um\
+:sup:`2` for the tile and 198,300 um\ :sup:`2` for the stripe, two rows of
+four such tiles with the channels, spine and row ends of the first outline.
+The first outline's 19,212 and 174,510 um\ :sup:`2` were the goals until
+this outline replaced it.
+
+Each ready and valid output is its register ANDed with ``rst_n``, so the
+reset crosses the tile from the south pins to the north pins through one
+gate. ``rst_n`` arrives within its 300 ps input budget (the stripe's reset
+register about 60 ps from its clock, the spine's buffers to the eight tiles
+about 190 ps, and this tile's registers up to 45 ps before the stripe's
+mean). With the output budgets of Port budgets and 35 ps of uncertainty,
+``ren_valid`` has 1,176 - 300 - 710 - 35 = 131 ps, and the 5% derates on
+the tree take about 28 ps of that, since the budgets count late for inputs
+and early for outputs. About 103 ps are left for some 104 um. The taller
+outline made that path 7 ps too long. Those four outputs therefore have no
+port buffer, and the nets of the worst path from ``rst_n`` to each of them,
+found again after every repair, route at twice the width and spacing. The
+four pins and their slack at SS on the routed tile, with the flow's own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Pin (x, um)
+     - Output budget (ps)
+     - Slack from ``rst_n`` (ps)
+   * - ``ren_valid``
+     - 104.8, the west end of the renamed ops
+     - 710
+     - +22.4
+   * - ``rel_ready``
+     - 104.2, the east end of the release pins
+     - 590
+     - +52.4
+   * - ``br_ready``
+     - 70.4, after the recovery pins
+     - 590
+     - +51.0
+   * - ``dec_ready``
+     - 2.6, the west end of the decoded ops
+     - 650
+     - +41.0
+
+SLVT cells stay at or below 24% of the logic cells (taps, fill and decap
+cells left out) of each level's routed layout, a point under the
+requirements' 25%, so that a later ECO has room. Repair at the clock tree
+and on the global routes gives slack beyond 20 ps back to slower
+thresholds. The routed tile is at 22.8% and the stripe at 1.3%.
+
+The stripe is 872.76 x 224.44 um.
 
 Cell counts
 -----------
@@ -811,7 +897,8 @@ reaches zero, which the throughput at ten free tags needs.
      - 9,114.8
 
 Scan, the clock tree, timing repair and hold buffers take the routed tile
-to about 89,000 cells in the same outline, at 60% utilization.
+to about 89,000 cells, which route at 52.9% of the core in the 52%
+outline.
 
 The stripe's own logic is small. Its synthesis gives 4,787 cells, of which
 2,285 are registers, mostly the row-end bus registers. Every switching port
@@ -857,14 +944,14 @@ Pins
 The north edge carries 645 pins on M3 and M5, alternating, each layer on its
 own track grid: every sixth M3 track (0.216 um) and every fifth M5 track
 (0.240 um). Together that is about 8.8 pins per um, so the 645 pins need about
-73 um of the 132 um edge. With strict alternation a pair of pins takes the M5
+73 um of the 204 um edge. With strict alternation a pair of pins takes the M5
 spacing. The edge then needs 77 um, the west group (300 pins) 36 um of its
-66 um half and the renamed ops (345 pins) 41 um of theirs. Each group is
-ordered by op slot.
+102 um half and the renamed ops (345 pins) 41 um of theirs. Each group is
+ordered by op slot and spread over its half.
 
 The bus pins sit at equal heights on the west and east edges, on M4 and M6,
 every fourth M4 track (0.192 um) and every third M6 track (0.192 um). A pair
-then takes 0.192 um, and 529 pins need about 51 um of the 66 um edge. A pin
+then takes 0.192 um, and 529 pins need about 51 um of the 102 um edge. A pin
 slot that falls under an M6 power strap moves to the next free slot. The bus
 wires cross the tile on M6, using about two thirds of the M6 tracks in that
 band.
@@ -951,7 +1038,7 @@ Stripe outline and channels
      - Size
      - Holds
    * - Tile
-     - 196.02 x 98.01 um, 8 placed
+     - 208.44 x 104.22 um, 8 placed
      - ``rename_tile``
    * - Plain channel between tiles of a row
      - 5 um wide, 3 per row
@@ -967,10 +1054,18 @@ Stripe outline and channels
      - 3 um high, north and south
      - a buffer for each tile north port
 
-The stripe is 12 + 4 x 196.02 + 3 x 5 + 12 = 823.08 um wide and
-3 + 98.01 + 10 + 98.01 + 3 = 212.02 um high, 174,509 um\ :sup:`2` in all
-(the routed channels are 5.0 um, 9.96 um and 11.95 to 12.04 um). Every channel
-between tiles is within the requirements' 10 um.
+The stripe is 12 + 4 x 208.44 + 3 x 5 + 12 = 872.76 um wide and
+3 + 104.22 + 10 + 104.22 + 3 = 224.44 um high, 195,882 um\ :sup:`2` in all,
+against the 198,300 um\ :sup:`2` allowed. Each tile moves by at most 0.2 um
+to put its edge pins on the stripe's tracks, and a row only toward the spine,
+so the routed plain channels are 4.97 to 5.11 um and the spine channel
+9.77 um. Every channel between tiles is within the requirements' 10 um. The
+floorplan check holds every tile within 0.2 um of its planned origin, every
+row to a move toward the spine, every plain channel within 0.4 um of 5 um,
+the spine between 9.6 and 10 um, and every channel to at most 10 um.
+
+The bump array covers the whole outline at 50 um pitch: 18 columns and 5
+rows, 90 bumps, VDD and VSS alternating.
 
 The stripe's own cells are mostly the 7,393 port buffers and the 2,116
 row-end registers (4 x 529), with their clock gates, the tree and the hold
@@ -995,6 +1090,15 @@ Floorplan
 
 Tile
 ----
+
+.. image:: rename_tile.png
+   :width: 500
+   :alt: the routed tile, with the registers of each unit in their own colour
+
+The picture is made by ``make tile-image`` from the routed tile. The free
+list and counts lie in the south band, the alias table in the centre with
+the checkpoint table around it, the compare and output registers under the
+north pins, and the bus registers at the west edge.
 
 The decoded-op, recovery and release pins lie over the west half of the
 north edge and the renamed-op pins over the east half. D, the skid register,
@@ -1021,8 +1125,8 @@ The bus crosses each plain channel straight from pin to pin. ``core_clk``
 enters the north edge over the plain channel between columns 1 and 2,
 straight above the middle of the spine channel. The other APB, clock, reset
 and test pins (104) sit on the west edge, centred on the spine channel.
-Alternating between M4 and M6, two tracks apart on each, they take 6.5 um of
-the channel's 10 um. The twelve ``scan_out`` pins sit on the east edge in the
+Alternating between M4 and M6, two tracks apart on each, they take 6.7 um of
+the channel's 9.77 um. The twelve ``scan_out`` pins sit on the east edge in the
 same way, beside the east row-end registers in which every chain ends.
 
 Each column's clock mux sits in the spine channel at the column's centre and
@@ -1032,22 +1136,24 @@ those of columns 0 and 3, which therefore also clock the channel logic and
 the row-end registers.
 
 The layout script, not the tree builder, builds the ``core_clk`` trunk. A root
-buffer beside the pin drives 105 um of M7 down to a buffer in the middle of
-the spine channel. From there the trunk runs on M6 along the channel to a
-buffer 100 um out on each side and on to one at the middle of each column
-pair, 200 um out, which drives both muxes of the pair 100 um away, so every
-mux sees the same latency. The six buffers are BUFx16f SLVT, and the nets
-carry a rule of twice the width and spacing. Below the muxes the tree
-builder's branches hold the row-end registers and the channel logic to the
-mean of the tile registers, whose internal insertion (about 180 ps at SS) the
-tile views give. On the routed stripe of the closure build the tile clock
-pins switch at 228 to 255 ps at SS (late edge), and the stripe's own
-registers at 412.6 ps at SS and 272.6 ps at FF on average. The tile registers
-lie within -22.9 to -2.9 ps of that mean at SS and -10.0 to +2.4 ps at FF.
-Column 0, whose mux also clocks the west row ends and the channel
-registers, runs 10 to 20 ps later than the other columns. The channel
-registers are kept within about 320 um of that mux, because its tree is
-balanced to its farthest sink.
+buffer beside the pin drives 111 um of M7 down to a buffer in the middle of
+the spine channel. The plain channel that this feed crosses has no rows, so
+the trunk's buffers may stand up to 115 um apart. From the middle the trunk
+runs on M6 along the channel to a buffer 107 um out on each side and on to
+one at the middle of each column pair, 213 um out, which drives both muxes of
+the pair 107 um away, so every mux sees the same latency. The six buffers
+are BUFx16f SLVT, and the nets carry a rule of twice the width and spacing.
+The slowest edge on the trunk is 61.1 ps at SS, at the first buffer west of
+the middle, on the flow's own extraction.
+Below the muxes the tree builder's branches hold the row-end registers and
+the channel logic to the mean of the tile registers, whose internal
+insertion (about 205 ps at SS) the tile views give. By the layout flow's own
+report of the routed stripe, the stripe's registers switch at 416.5 ps at SS
+and 280.7 ps at FF on average, and the tile registers lie within -6.4 to
++10.1 ps of that mean at SS and -3.2 to +7.5 ps at FF. Column 0, whose mux
+also clocks the west row ends and the channel registers, runs about 10 ps
+later than the other columns. The channel registers are kept within about
+320 um of that mux, because its tree is balanced to its farthest sink.
 
 The stripe routes signals to M7. M8 and M9 carry power only. M7 vertical
 straps land on the tiles' M6 straps, with M8 horizontal and M9 vertical

@@ -86,6 +86,7 @@ foreach number {0 1 2 3 4 5 6 7} {
 check {![llength $astray]} "tile positions: [expr {8 - [llength $astray]}] of 8 tiles at their planned origins[expr {[llength $astray] ? " ([join $astray {, }])" : ""}]"
 
 # channels
+# Each tile may move 0.2 um for track alignment, so a plain channel may differ from its plan by 0.4 um.
 set widths {}
 set wrong {}
 foreach number {0 1 2 3} {
@@ -106,7 +107,7 @@ foreach row {0 1} {
     set west [expr {$first + $column}]
     set gap [expr {[lindex [dict get $boxes [expr {$west + 1}]] 0] - [lindex [dict get $boxes $west] 2]}]
     lappend widths $gap
-    if {$gap <= 0 || $gap > $channel_limit || ![near $gap $plain_channel]} {
+    if {$gap <= 0 || $gap > $channel_limit || ![near $gap $plain_channel 0.4]} {
       lappend wrong [format "u_tile%d to u_tile%d %.3f um" $west [expr {$west + 1}] $gap]
     }
   }
