@@ -257,6 +257,7 @@ found them to hold.
      - The integration notes state the entry point. Entry at the west pin
        cost 109 ps more insertion through the channel.
      - the integration notes, section Clocks
+
 Two figures of the plan were also corrected. The pipeline registers come to
 about 2,100 bits rather than 1,300. The allocate-stage loop has about 950 ps
 with RVT scan flip-flops rather than 1,000 ps, and the stall mux on its state
