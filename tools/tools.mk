@@ -63,6 +63,10 @@ export CTS_ARGS
 HOLD_ARGS ?= -hold_missed_only
 export HOLD_ARGS
 
+# setup repair on a routed database, which moves no cell of its own accord
+ECO_ARGS ?= -skip_cell_moves
+export ECO_ARGS
+
 # the command that keeps given nets to a range of routing layers, which
 # OpenROAD lacks; the stripe's clock trunk uses it when it is set
 NET_LAYERS ?= set_net_routing -layers
