@@ -171,7 +171,7 @@ $(TILE_BUILD)/8_route.odb: $(TILE_BUILD)/stamps/route
 
 # the last repair, on the extracted wires of the routed database
 $(TILE_BUILD)/stamps/eco: $(TILE_BUILD)/8_route.odb $(TILE_FLOW)/eco.tcl $(LAYOUT_COMMON) FORCE
-	$(call stamp,$(PNR_RUN))
+	$(call stamp,$(PNR_RUN) $(ECO_ARGS))
 $(TILE_BUILD)/8_eco.odb: $(TILE_BUILD)/stamps/eco
 	$(call layout_step,eco,8_eco)
 

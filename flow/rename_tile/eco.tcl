@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_opt_config -area_per_period $area_per_period
-repair_timing -setup -repair_tns 100 -skip_cell_moves
+repair_timing -setup -repair_tns 100 {*}$::env(ECO_ARGS)
 repair_timing -recover_power 100 -setup_margin $recover_margin
-repair_timing -setup -repair_tns 100 -skip_cell_moves
+repair_timing -setup -repair_tns 100 {*}$::env(ECO_ARGS)
 repair_timing -hold -hold_margin $hold_margin
 puts [format "repaired: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 widen_reset_paths
