@@ -10,13 +10,40 @@ unset_case_analysis [get_ports scan_en]
 # port buffers
 buffer_ports -inputs -outputs
 
-# The ready and valid outputs are a register ANDed with rst_n, which crosses
-# the tile to reach them within the port budgets, so their gates drive the
-# pins without a buffer of their own.
+# reset to the ready and valid outputs
+# The gates of these outputs that take rst_n itself (those of ren_valid and
+# dec_ready) take it from its port buffer on a net of their own, which
+# repair leaves as it is, since repeaters on it cost more than they gain on
+# its wide wire. The rest of the reset hangs on a buffer beside the port
+# buffer.
 set block [ord::get_db_block]
-set port_buffers {}
-foreach port $reset_outputs { lappend port_buffers [[[[$block findBTerm $port] getNet] getFirstOutput] getInst] getName] }
-remove_buffers [get_cells $port_buffers]
+set port_buffer [[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst]
+set reset_net [[$port_buffer findITerm Y] getNet]
+set gates {}
+foreach port $reset_outputs {
+  set output_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set gate [[[[$output_buffer findITerm A] getNet] getFirstOutput] getInst]
+  set taps 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm getNet] eq $reset_net} { incr taps }
+  }
+  if {$taps == 1} { lappend gates [$gate getName] }
+}
+if {![llength $gates]} { error "no gate of [join $reset_outputs {, }] takes rst_n from its port buffer" }
+set tree_net [odb::dbNet_create $block rst_n_tree]
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $gates} {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+}
+set strong [[ord::get_db] findMaster $reset_buffer]
+$port_buffer swapMaster $strong
+set tree_buffer [odb::dbInst_create $block $strong rst_n_tree_buffer]
+[$tree_buffer findITerm A] connect $reset_net
+[$tree_buffer findITerm Y] connect $tree_net
+$reset_net setDoNotTouch 1
+puts "rst_n: [llength $gates] gates on the net of [$port_buffer getName], the rest of the reset behind [$tree_buffer getName]"
 
 # The bus output buffers stand in a column at the east edge, across the
 # tile from the bus registers.

@@ -93,12 +93,13 @@ set slvt_share_limit 0.25
 set hold_buffer_share_limit 0.08
 
 # reset to the ready and valid outputs
-# Each of these outputs is its register ANDed with rst_n, so rst_n crosses
+# Each of these outputs is its register gated with rst_n, so rst_n crosses
 # the tile from the south pins to the north pins within its port budgets.
 # The nets of those paths take twice the width and spacing, which puts them
 # about 7 ps sooner on the global routes. Repair may put new nets on them,
 # so the rule is given again after each repair.
 set reset_outputs {ren_valid dec_ready rel_ready br_ready}
+set reset_buffer BUFx12f_ASAP7_75t_SL
 proc widen_reset_paths {} {
   global reset_outputs
   if {[[ord::get_db_block] findNonDefaultRule reset_path] eq "NULL"} {
