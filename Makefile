@@ -265,6 +265,8 @@ ci-early: $(TILE_BUILD)/5_scan_stitch.odb $(STRIPE_BUILD)/3_place.def
 ci-stripe: tile-views
 	$(MAKE) stripe-place stripe-check
 -include scripts/checks.mk
+# bad inputs for the own checks, make check-cases (tests/cases/README.rst)
+-include scripts/cases.mk
 
 # sign-off of both levels from the sources, at make -j. The stripe's whole
 # run waits for the tile's, since its levels and power checks read the
