@@ -294,21 +294,22 @@ third column says.
        timing. A reset register in each tile, which the review proposed,
        would delay reset by an edge and change the released RTL, so it was
        not taken.
-     - tile timing (``ren_valid`` +22.4 ps at SS), the stripe's sign-off
+     - tile timing (``ren_valid`` +12.5 ps at SS), the stripe's sign-off
        timing and ``make flat-timing``
    * - The four reset-gated pins had no stated place. If ``dec_ready`` sits
        at the west end of the north edge, its reset path is about 204 um,
        twice the straight crossing.
      - medium
      - The plan lists the four pins with their places and budgets.
-       ``dec_ready`` is at x 2.6 um with a 650 ps budget and +41.0 ps.
+       ``dec_ready`` is at x 2.6 um with a 650 ps budget and +46.1 ps.
      - tile timing, the floorplan check of pin order
    * - The wide-net rule named no nets. ``rst_n`` feeds the reset of most
        registers, and repair builds a tree on it.
      - medium
      - The rule takes the nets of the worst path from ``rst_n`` to each of
-       the four outputs, found again after every repair (11 nets on the
-       routed tile).
+       the four outputs, found again after every repair. The two gates that
+       take ``rst_n`` itself have a net of their own from its port buffer,
+       which repair leaves as it is, apart from the reset tree.
      - the layout logs of the clock-tree, route and last repair stages
    * - The channel check as stated did not hold the 10 um limit, and two
        rows each 0.2 um from the spine would give 10.4 um. Two tiles moved
@@ -324,7 +325,7 @@ third column says.
      - medium
      - SLVT is counted over the logic cells of each level's routed layout,
        without taps, fill and decaps, at both levels.
-     - ``make slvt-tile`` and ``make slvt-stripe`` (22.8% and 1.3%)
+     - ``make slvt-tile`` and ``make slvt-stripe`` (23.9% and 1.3%)
    * - Figures stale after the change: 60% routed utilization in Cell
        counts, and 6.5 um of a 10 um spine for the west pins.
      - low

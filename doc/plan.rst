@@ -802,11 +802,15 @@ mean). With the output budgets of Port budgets and 35 ps of uncertainty,
 ``ren_valid`` has 1,176 - 300 - 710 - 35 = 131 ps, and the 5% derates on
 the tree take about 28 ps of that, since the budgets count late for inputs
 and early for outputs. About 103 ps are left for some 104 um. The taller
-outline made that path 7 ps too long. Those four outputs therefore have no
-port buffer, and the nets of the worst path from ``rst_n`` to each of them,
-found again after every repair, route at twice the width and spacing. The
-four pins and their slack at SS on the routed tile, with the flow's own
-extraction:
+outline made that path 7 ps too long when repair built it of five cells,
+the port buffers, two repeaters and the gate. The gates of ``ren_valid``
+and ``dec_ready``, which take ``rst_n`` itself, therefore take it straight
+from its port buffer (BUFx12f SLVT) on a net of their own that repair leaves
+as it is, and the rest of the reset hangs on a second buffer beside the port
+buffer. The nets of the worst path from ``rst_n`` to each of the four
+outputs, found again after every repair, route at twice the width and
+spacing. Every port keeps its buffer. The four pins and their slack at SS
+on the routed tile, with the flow's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -818,25 +822,25 @@ extraction:
    * - ``ren_valid``
      - 104.8, the west end of the renamed ops
      - 710
-     - +22.4
+     - +12.5
    * - ``rel_ready``
      - 104.2, the east end of the release pins
      - 590
-     - +52.4
+     - +56.0
    * - ``br_ready``
      - 70.4, after the recovery pins
      - 590
-     - +51.0
+     - +37.0
    * - ``dec_ready``
      - 2.6, the west end of the decoded ops
      - 650
-     - +41.0
+     - +46.1
 
 SLVT cells stay at or below 24% of the logic cells (taps, fill and decap
 cells left out) of each level's routed layout, a point under the
 requirements' 25%, so that a later ECO has room. Repair at the clock tree
 and on the global routes gives slack beyond 20 ps back to slower
-thresholds. The routed tile is at 22.8% and the stripe at 1.3%.
+thresholds. The routed tile is at 23.9% and the stripe at 1.3%.
 
 The stripe is 872.76 x 224.44 um.
 
