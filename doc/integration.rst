@@ -5,20 +5,29 @@ Integration notes
 ``rename_stripe`` is delivered to the chiplet as one hard block that sits on
 the interconnect spine. It holds the rename tiles of all eight cores, the
 spine bus stages of both rows, an APB slave for configuration, the reset
-synchronizers, a TAP and the scan clock generator. Both levels are routed and
-signed off. Unless a table names another run, the figures below are those of
-the closure build and of the whole sign-off runs of both levels on it,
-recorded in the run record Closure build. The
-abstract delivered with the block is the reference for every shape.
+synchronizers, a TAP and the scan clock generator. Both levels are routed
+in the 52% outline and were signed off in the first outline. The outline,
+placement, pin, supply grid and bump figures below are read from the final
+layouts of the build of the 52% outline, recorded in the run record Tile and
+stripe in the 52% outline. Unless a table names another run, the timing,
+power, IR drop, model and scan figures are those of the closure build in the
+first outline and of the whole sign-off runs of both levels on it, recorded
+in the run record Closure build. The abstract delivered with the block is
+the reference for every shape.
 
 Outline and placement
 =====================
 
-The die is 823.08 x 212.02 um (174,509 um\ :sup:`2`), with its rows 0.27 um
-inside it on every side. The tiles are 196.02 x 98.01 um and lie in two rows
-of four, 201.024 um apart. The plain channels between the tiles of a row are
-5.0 um wide, the spine channel between the rows 9.96 um high, and the
-row-end regions 11.95 um (west) and 12.04 um (east) wide.
+The die is 872.76 x 224.44 um (195,882 um\ :sup:`2`). Its cell rows start
+0.27 um inside the west and south edges and end 0.282 um inside the east
+edge and 0.34 um inside the north edge. The tiles are 208.44 x 104.22 um and
+lie in two rows of four. Their origins are 213.552 um apart between columns
+0 and 1 and 213.408 um apart between the other columns, because each tile is
+moved by up to 0.2 um to put its edge pins on the stripe's tracks. The plain
+channels between the tiles of a row are therefore 5.112 um wide between
+columns 0 and 1 and 4.968 um wide between the others. The spine channel
+between the rows is 9.768 um high, and the row-end regions are 11.952 um
+(west) and 12.000 um (east) wide.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +38,11 @@ row-end regions 11.95 um (west) and 12.04 um (east) wide.
      - Orientation
    * - ``u_tile0`` to ``u_tile3``
      - 0, 0 to 3
-     - x 11.952, 212.976, 414.000, 615.024, y 110.976
+     - x 11.952, 225.504, 438.912, 652.320, y 117.120
      - N
    * - ``u_tile4`` to ``u_tile7``
      - 1, 0 to 3
-     - x as row 0, y 3.006
+     - x as row 0, y 3.132
      - FS
 
 The stripe is placed across the spine with its long side east-west, so that
@@ -66,7 +75,7 @@ writes from the stripe's final DEF. The edges carry these pins:
      - 2,581
      - M3, M5
      - ``tile0_*`` to ``tile3_*``, 645 each, and ``core_clk`` on M5 at
-       x 411.5 um, over the plain channel between columns 1 and 2
+       x 436.4 um, over the plain channel between columns 1 and 2
    * - south
      - 2,580
      - M3, M5
@@ -75,13 +84,13 @@ writes from the stripe's final DEF. The edges carry these pins:
      - 1,162
      - M4, M6
      - ``row0_bus_in_*`` and ``row1_bus_in_*``, 529 each, and 104 reset,
-       APB, TAP, test and ``scan_in`` pins and two clocks between y 102.35
-       and 109.65 um
+       clock, APB, TAP, test and ``scan_in`` pins between y 108.93 and
+       115.49 um
    * - east
      - 1,070
      - M4, M6
      - ``row0_bus_out_*`` and ``row1_bus_out_*``, 529 each, and the twelve
-       ``scan_out`` pins between y 105.66 and 106.34 um
+       ``scan_out`` pins between y 111.87 and 112.54 um
 
 Each ``tile<N>_`` pin lies on the die edge straight out from the tile pin
 that it serves, on the same layer, and alternates between M3 and M5. Along
@@ -92,8 +101,8 @@ the core side only its share of the period.
 
 Each row's bus pins sit at the heights of the end tiles' own bus pins, so a
 word crosses from the interconnect straight into the row-end registers. Row
-0's bus lies between y 129.9 and 191.4 um and row 1's between y 20.6 and
-82.1 um, on both edges.
+0's bus lies between y 139.2 and 200.0 um and row 1's between y 24.4 and
+85.3 um, on both edges.
 
 Clocks
 ======
@@ -107,17 +116,17 @@ Clocks
      - Modes
      - Drives
    * - ``core_clk``
-     - north edge, M5, x 411.504 um
+     - north edge, M5, x 436.416 um
      - 1.176 ns (850 MHz)
      - func
      - tiles, row-end registers, reset and configuration synchronizers
    * - ``apb_clk``
-     - west edge, M6, y 102.848 um
+     - west edge, M6, y 109.056 um
      - 10 ns
      - func
      - APB slave and configuration registers
    * - ``tck``
-     - west edge, M4, y 107.616 um
+     - west edge, M4, y 113.856 um
      - 2.5 ns
      - all
      - TAP, ``test_mode`` synchronizer, phase divider
@@ -431,7 +440,7 @@ bumps through a grid of its own:
      -
      - 16 (pad)
      - 50
-     - 68 bumps, 17 columns by 4 rows, VDD and VSS in a checkerboard
+     - 90 bumps, 18 columns by 5 rows, VDD and VSS in a checkerboard
    * - M9
      - vertical
      - 1.6
@@ -450,24 +459,25 @@ bumps through a grid of its own:
    * - M6 (tile pins)
      - horizontal
      - 0.288
-     - 5.4, 18 VDD and 18 VSS a tile
-     - the tile's supply pins, from x 2.16 to 193.86 um of the tile
+     - 5.4, 19 VDD and 19 VSS a tile
+     - the tile's supply pins, from x 2.16 to 206.28 um of the tile
    * - M1, M2
      - horizontal
      - 0.018
      - cell rows
      - rails of the stripe's own cells
 
-The bump centres lie at x = 11.54 + 50 i um (i = 0 to 16) and
-y = 31.01 + 50 j um (j = 0 to 3) from the stripe's origin, and the chiplet
+The bump centres lie at x = 11.38 + 50 i um (i = 0 to 17) and
+y = 12.22 + 50 j um (j = 0 to 4) from the stripe's origin, and the chiplet
 places the stripe with its bump grid on these centres. The rows are
-symmetric about the stripe's middle, so a stripe mirrored about the x axis
-keeps the centres. Every pad covers two or three M9 straps of each net and
-lands on those of its own net. The analysis below takes the bump at i + j
-even as VDD, so the south-west bump is VDD, and feeds each strap under a pad
-at five points 4 um apart, 440 points a net. A chiplet whose checkerboard
-has the other parity at this place, as a mirrored stripe has, gives the same
-pattern shifted by one bump, which the analysis has not covered.
+symmetric about the stripe's middle. A stripe mirrored about the x axis
+keeps the centres and, because there are five rows, also keeps the rail of
+each bump. Every pad covers two or three M9 straps of each net and lands on
+those of its own net. The analysis below takes the bump at i + j even as
+VDD, so the south-west bump is VDD, and feeds each strap under a pad at five
+points 4 um apart, 585 points on VDD and 575 on VSS. A chiplet whose
+checkerboard has the other parity at this place gives the same pattern
+shifted by one bump, which the analysis has not covered.
 
 IR drop
 -------
@@ -867,5 +877,5 @@ they come to these: the tile places above the 52% utilization its frozen
 outline was sized for, 52 of the stripe's own flops (the TAP, the APB reset
 synchronizer and the scan clock generator) are on no chain, and a few
 mutants that no test can tell from the design survive at each level. The
-IR analysis assumed VDD at the south-west bump; a chiplet that lands the
-other rail there, or mirrors the stripe, has no IR run of its own.
+IR analysis assumed VDD at the south-west bump, and a chiplet that lands the
+other rail there has no IR run of its own.
