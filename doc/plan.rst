@@ -1151,10 +1151,10 @@ The slowest edge on the trunk is 61.1 ps at SS, at the first buffer west of
 the middle, on the flow's own extraction.
 Below the muxes the tree builder's branches hold the row-end registers and
 the channel logic to the mean of the tile registers, whose internal
-insertion (about 205 ps at SS) the tile views give. By the layout flow's own
-report of the routed stripe, the stripe's registers switch at 416.5 ps at SS
-and 280.7 ps at FF on average, and the tile registers lie within -6.4 to
-+10.1 ps of that mean at SS and -3.2 to +7.5 ps at FF. Column 0, whose mux
+insertion (about 180 ps at SS) the tile views give. By the layout flow's own
+report of the routed stripe, the stripe's registers switch at 405.8 ps at SS
+and 273.3 ps at FF on average, and the tile registers lie within -13.4 to
++0.1 ps of that mean at SS and -5.6 to +4.1 ps at FF. Column 0, whose mux
 also clocks the west row ends and the channel registers, runs about 10 ps
 later than the other columns. The channel registers are kept within about
 320 um of that mux, because its tree is balanced to its farthest sink.

@@ -1,0 +1,301 @@
+==================================
+Tile and stripe in the 52% outline
+==================================
+
+Release 1.0 placed the tile at 58.9% of a core sized at RTL freeze for
+9,570 um\ :sup:`2` of cells. The release path added after the freeze grew
+the placed cells to 10,817 um\ :sup:`2` (cells and taps at ``6_place``),
+and the outline is now derived from that figure at 52% (the plan's section
+Tile area and outline). The tile's die went from 196.02 x 98.01 um to
+208.44 x 104.22 um, and the stripe's from 823.08 x 212.02 um to
+872.76 x 224.44 um. The RTL and the testbench are those of release 1.0.
+
+All runs below were made at 8 threads on this machine. The release 1.0
+layouts were rebuilt for comparison from commit ea20cff in a separate
+folder, and matched the recorded ones (tile ``6_place`` 10,816.6 um\
+:sup:`2` and +22.0 ps, final +13.8 ps and 11,078.4 um\ :sup:`2`).
+
+Floorplan checks on the 1.0 layout
+==================================
+
+The tile's floorplan check now judges placed utilization at ``6_place``
+against 52% within one point, and the stripe's check holds the tile outline,
+the tile positions and the channels to the planned outline. Both were run
+once on the release 1.0 layouts with this commit's settings (``CHECK_DB``
+names the 1.0 database):
+
+.. code-block:: text
+
+   tile, 1.0 6_place:
+   pass  outline 196.02 x 98.01 um (core 191.70 x 95.85), 2.000:1 long side east-west
+   FAIL  floorplan utilisation 58.9% of the core for the planned 10817 um2
+   FAIL  placed utilization 58.9% at 6_place (10817 um2 of cells and taps), 52% within 1 point
+   Error: check.tcl, 348 2 checks failed on 6_place
+
+   stripe, 1.0 3_place:
+   FAIL  tile outline 196.020 x 98.010 um (planned 208.440 x 104.220)
+   FAIL  outline 823.080 x 212.020 um (planned 872.760 x 224.440)
+   FAIL  tile positions: 1 of 8 tiles at their planned origins (u_tile0 at (11.952, 110.976)
+         for (12.000, 117.220), u_tile1 at (212.976, 110.976) for (225.440, 117.220), ...)
+
+The 1.0 stripe's channels are those of the new plan, so its channel check
+passed there. That check was seen to fail on a copy of the new stripe's
+placement with one tile moved (the test cases of the own checks).
+
+Tile
+====
+
+Each trial ran the whole flow from the floorplan. Utilization is that of
+the floorplan check, setup at SS and hold at FF are the flow's own final
+reports on extracted wires, and SLVT is the report's share of all cells with
+taps (the own check, which counts logic cells only, is given where run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Placed
+     - Setup at 6_place
+     - Final setup
+     - Final hold
+     - SLVT
+     - Result
+   * - 1
+     - outline alone, 1.0 flow
+     - 52.3%
+     - +15.9
+     - -1.6 (``rst_n`` to ``ren_valid``)
+     - +9.3
+     - 28.2%
+     - dropped
+   * - 2
+     - route repair gives slack beyond 20 ps back to slower thresholds
+     - 52.3%
+     - +15.9
+     - -2.0
+     - +9.4
+     - 28.2%
+     - the recovery did nothing while ``ren_valid`` missed
+   * - 3
+     - a last repair on the extracted wires
+     - 52.3%
+     - +15.9
+     - 0.0
+     - +12.3
+     - 28.0%
+     - dropped
+   * - 4
+     - the nets from ``rst_n`` to the four ready and valid outputs at
+       twice the width and spacing
+     - 52.3%
+     - +15.9
+     - -1.5 (``dec_ready``)
+     - +12.3
+     - 27.0%
+     - dropped
+   * - 5
+     - no port buffer on those four outputs
+     - 51.9%
+     - -37.4
+     - +23.8
+     - +12.4
+     - 23.6% (24.2% of logic cells)
+     - dropped, see below
+   * - 6
+     - as 5, and clock-tree repair also gives slack back
+     - 51.9%
+     - -37.4
+     - +22.4
+     - +12.0
+     - 22.3% (22.8% of logic cells)
+     - dropped: the sign-off's electrical check wants a buffer at every
+       port (``port_buffers``: ``dec_ready``, ``ren_valid``)
+   * - 7
+     - as 6 with every port buffer kept: the gates of ``ren_valid`` and
+       ``dec_ready`` take ``rst_n`` from its port buffer (BUFx12f) on a
+       wide net of their own that repair leaves as it is, and the rest of
+       the reset hangs on a second buffer
+     - 51.9%
+     - +25.9
+     - +12.5
+     - +12.0
+     - 23.3% (23.9% of logic cells)
+     - kept, the layout signed off
+
+The taller tile lengthens the path from ``rst_n`` on the south edge to the
+ready and valid outputs on the north edge, which pass through one AND gate.
+Between the 300 ps input budget, the 710 ps output budget and the clock
+derates, about 103 ps are left for it. In 1.0 it took 89 ps over 98 um:
+
+.. code-block:: text
+
+   1.0 final            input831 BUFx6f 24.3, AND2x4 38.4, output1720 BUFx6f 20.5   slack +13.8
+   trial 1 final        input831 BUFx12f 21.1, INVx8 16.5, INVx8 14.3,
+                        AND2x4 26.8, output1720 BUFx6f 19.5                          slack  -1.6
+
+Repair could not close it and, while it missed, gave nothing back for
+power, so the tile stayed at 28% SLVT. Wide nets took about 7 ps off the
+path on the global routes (-7.3 to -0.6 ps on ``ren_valid``, -7.5 to +5.4 ps
+on ``dec_ready``; three times the width gave -2.8 ps, since the wider wire
+adds capacitance). Taking the output buffer off those outputs closed the
+path, but a whole sign-off run of trial 6 failed its electrical check on
+the two ports whose gates then drove the pins:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 996 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: dec_ready, ren_valid
+
+That run was stopped. Trial 7 keeps every buffer and takes the repeaters
+off instead, so the path is three cells over 104 um, as in 1.0:
+
+.. code-block:: text
+
+   trial 7 final        rst_n (in) 12.6, input831 BUFx12f 27.3, AND2x4 32.2,
+                        output1720 BUFx6f 20.3                                       slack +12.5
+
+With the path closed, the clock-tree and route repairs hand their spare
+slack back to slower thresholds. The other two reset-gated outputs,
+``rel_ready`` and ``br_ready``, take ``rst_n`` through an inverter and keep
+37 ps or more.
+
+Trials 5 and 6 placed differently from trial 1 after global placement, and
+the free list's segment sums (``u_free_list.freed_q`` to
+``u_free_list.sum_q``) reached their registers 37.4 ps late at ``6_place``
+with ideal clocks, closed by the clock-tree repair. Trial 7's placement has
++25.9 ps there, as trial 1's had +15.9 ps. Placement is sensitive to such
+small netlist changes, so the figure at ``6_place`` alone does not decide a
+trial here.
+
+Paths at placement
+------------------
+
+Worst setup slack at SS at ``6_place`` (estimated wires, ideal clocks) into
+the registers of each unit, 1.0 against trial 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.0 (ps)
+     - 1.1 (ps)
+     - Worst path in 1.1
+   * - Alias table writes
+     - 64.3
+     - 64.9
+     - ``u_allocate.previous_entry_eliminated`` to ``u_alias_table.entry``
+   * - R stage (the 30 read ports)
+     - 65.1
+     - 76.6
+     - ``u_compare.c_previous_select`` to ``u_read.r_rank_low``
+   * - Compare stage (dependency matrix)
+     - 67.4
+     - 111.0
+     - ``u_capture.stage_group`` to ``u_compare.c_chain_end``
+   * - Output storage
+     - 67.0
+     - 50.0
+     - ``u_allocate.previous_entry_eliminated`` to ``u_output.ren_data``
+   * - Allocate stage
+     - 220.1
+     - 186.2
+     -
+   * - Checkpoint table
+     - 184.0
+     - 195.5
+     -
+   * - Free list (the release path)
+     - 61.2
+     - 63.3
+     - ``u_share_count.op_tag_q`` to ``u_free_list.list_q``
+   * - Sharing counts
+     - 83.9
+     - 98.1
+     - ``u_share_count.op_tag_q`` to ``u_share_count.count_q``
+   * - Spine bus registers
+     - 419.1
+     - 339.6
+     - ``scan_en`` to the bus registers' scan enables
+   * - Spine bus outputs
+     - 153.3
+     - 144.7
+     - ``bus_rst_n`` to ``bus_out_valid``
+
+The alias table's read ports, the dependency matrix and the free list's
+release path keep their slack in the longer outline, or gain. The output
+storage loses 17 ps, spread along the longer north band under
+``ren_ready``'s load enables, and the bus crossing keeps over 140 ps.
+
+Stripe
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - the new tile in the 1.0 flow
+     - detailed routing stopped: no access point for 264 west bus pins of
+       ``u_tile4``, the first mirrored tile, whose M6 pins lay 8 nm above
+       their tracks (in 1.0, 8 nm below)
+   * - 2
+     - mirrored tiles take the offset below their pins
+     - routed, func setup -33.1 ps at SS from ``u_core_reset_sync`` to the
+       configuration synchronizers' first stages
+   * - 3
+     - test-mode hold repair with buffers, and the trunk's feed as one step
+     - func setup +93.8 ps at SS, hold +15.8 ps at FF
+   * - 4
+     - as 3, around trial 7 of the tile
+     - func setup +117.9 ps at SS, hold +15.9 ps at FF, kept
+
+In trial 2 the test-mode hold stage padded the APB-to-synchronizer paths,
+which share their last gate with the core reset, with nine delay cells:
+325 ps of hold at FF, but 1,000 ps at SS, since the delay cells slow down
+about three times from FF to SS. With buffers the stage adds 3,346 cells
+(2,313 delay cells before), 285 um\ :sup:`2`, and the functional paths keep
+their setup. The feed from the clock pin to the middle of the spine is now
+111.4 um, past the trunk's 110 um step, and its second buffer could not
+stand in the plain channel that it crosses, so it landed next to the first.
+The step is 115 um, and the trunk has six buffers as before.
+
+Hold buffers by the endpoints they serve (``scripts/hold_buffer_classes.py``
+on the final netlist, with the netlists around the test-mode stage), for the
+kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
+
+.. code-block:: text
+
+   1.1: 10552 hold buffers of 25914 cells, 770.5 of 2595.6 um2
+   row-end bus inputs                      3402 buffers   1056 endpoints    260.1 um2
+   tile north inputs                       1266 buffers   1157 endpoints     74.1 um2
+   tile north outputs                       752 buffers    738 endpoints     45.1 um2
+   row-end bus outputs                     1893 buffers   1057 endpoints    111.8 um2
+   tile-to-tile bus                           0 buffers      0 endpoints      0.0 um2
+   test-mode paths (test_hold stage)       3209 buffers   2226 endpoints    277.2 um2
+   scan hops in the functional mode           3 buffers      3 endpoints      0.2 um2
+   other                                     27 buffers     20 endpoints      2.0 um2
+
+   1.0: 9127 hold buffers of 24280 cells, 691.6 of 2496.3 um2
+   row-end bus inputs                      3075 buffers   1056 endpoints    240.9 um2
+   tile north inputs                        780 buffers    726 endpoints     46.8 um2
+   tile north outputs                      1341 buffers   1204 endpoints    103.7 um2
+   row-end bus outputs                     1542 buffers   1058 endpoints    125.3 um2
+   test-mode paths (test_hold stage)       2316 buffers   2240 endpoints    169.3 um2
+   scan hops in the functional mode           4 buffers      4 endpoints      0.3 um2
+   other                                     69 buffers     47 endpoints      5.2 um2
+
+The row-end bus inputs take 3.2 buffers an endpoint, against 2.9. Before
+repair, at the clock-tree stage, they missed hold at FF by up to 68.8 ps
+with -68.1 ns in all, against 67.0 ps and -64.8 ns in 1.0, about 3 ps more
+an endpoint. On the routed stripes at FF (the flow's extraction), the west
+row-end registers that these inputs meet are clocked at 258.8 and 259.2 ps
+on average, against 253.8 and 253.2 ps in 1.0, while the stripe's mean
+stays at 273.3 ps (272.8 ps). Their branch hangs on column 0's mux, whose
+tree is balanced to its farthest sink, and the wider stripe puts that sink
+further out. The tile north inputs gain and the north outputs lose hold
+cells because the tiles now sit 5.6 ps early to 4.1 ps late of the stripe's
+mean at FF, where in 1.0 they sat up to 10.2 ps early. The test-mode
+stage's cells are buffers now.
