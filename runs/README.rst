@@ -193,6 +193,116 @@ markers. A dash means the stage did not produce the figure.
      - -
      - 9,796 placed (53.3%)
      - `tile_utilization`_
+   * - outline-1
+     - tile
+     - routing and stream-out
+     - -1.6
+     - -1.6
+     - 9.3
+     - 0
+     - 0
+     - 11,217 routed (52.3% placed)
+     - `outline_52`_
+   * - outline-2
+     - tile
+     - routing and stream-out
+     - -2.0
+     - -2.0
+     - 9.4
+     - 0
+     - 0
+     - 11,217 routed
+     - `outline_52`_
+   * - outline-3
+     - tile
+     - last repair on routed wires
+     - 0.0
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 11,283 routed
+     - `outline_52`_
+   * - outline-4
+     - tile
+     - last repair on routed wires
+     - -1.5
+     - -1.5
+     - 12.3
+     - 0
+     - 0
+     - 11,190 routed
+     - `outline_52`_
+   * - outline-5
+     - tile
+     - last repair on routed wires
+     - 23.8
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 11,031 routed (51.9% placed)
+     - `outline_52`_
+   * - outline-6
+     - tile
+     - whole sign-off, stopped on its electrical check
+     - 22.4
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 11,029 routed
+     - `outline_52`_
+   * - outline-7
+     - tile
+     - last repair on routed wires, signed off
+     - 12.5
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 11,060 routed (52.0% placed)
+     - `outline_52`_
+   * - stripe-outline-1
+     - stripe
+     - detailed routing, stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `outline_52`_
+   * - stripe-outline-2
+     - stripe
+     - routing and stream-out
+     - -33.1
+     - -202.2
+     - 16.1
+     - 0
+     - -
+     - -
+     - `outline_52`_
+   * - stripe-outline-3
+     - stripe
+     - routing and stream-out
+     - 93.8
+     - 0
+     - 15.8
+     - 0
+     - 0
+     - 2,616 (own cells)
+     - `outline_52`_
+   * - stripe-outline-4
+     - stripe
+     - routing and stream-out, signed off
+     - 117.9
+     - 0
+     - 15.9
+     - 0
+     - 0
+     - 2,596 (own cells)
+     - `outline_52`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -208,6 +318,7 @@ markers. A dash means the stage did not produce the figure.
 .. _closure_build: closure_build.rst
 .. _release_1_0: release_1_0.rst
 .. _tile_utilization: tile_utilization.rst
+.. _outline_52: outline_52.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_, `tile_mutants`_ and `stripe_mutant_tests`_, and
