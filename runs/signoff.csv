@@ -15,15 +15,15 @@ rename_stripe,wire_length_um,130683
 rename_tile,bench_ops_per_cycle,10
 rename_tile,bench_ops_per_cycle_scarce,8.93
 rename_tile,bench_ops_per_cycle_ten_free,10
-rename_tile,cell_area_um2,11021.2
-rename_tile,core_area_um2,18374.4
-rename_tile,die_area_um2,19211.9
+rename_tile,cell_area_um2,10993.3
+rename_tile,core_area_um2,20832.5
+rename_tile,die_area_um2,21723.6
 rename_tile,excepted_endpoints,14
 rename_tile,exceptions,8
-rename_tile,hold_slack_ns,0.009433
+rename_tile,hold_slack_ns,0.011472
 rename_tile,period_ns,1.176
-rename_tile,power_mw,39.563
-rename_tile,setup_slack_ns,0.035351
+rename_tile,power_mw,39.2733
+rename_tile,setup_slack_ns,0.032655
 rename_tile,synth_cells,69784
 rename_tile,timed_endpoints,46665
-rename_tile,wire_length_um,780339
+rename_tile,wire_length_um,779242
