@@ -151,3 +151,9 @@ stripe-check: $(STRIPE_BUILD)/$(STRIPE_CHECK_STAGE).odb
 clean-stripe:
 	rm -rf $(STRIPE_BUILD)/stamps $(STRIPE_BUILD)/synth $(STRIPE_BUILD)/*.odb $(STRIPE_BUILD)/*.def \
 	  $(STRIPE_BUILD)/final.v $(STRIPE_BUILD)/final.gds $(STRIPE_BUILD)/reports $(STRIPE_BUILD)/logs
+
+# The sign-off configurations hold the bump array's feed points, which the
+# power grid step writes.
+.PHONY: bump-sources
+bump-sources: $(STRIPE_BUILD)/bumps.toml
+	python3 scripts/bump_sources.py $< signoff/rename_stripe.toml signoff/rename_stripe_shift.toml
