@@ -400,10 +400,12 @@ budgets.
      - 1,000
 
 Phases 1 and 2 clock no register of the stripe's own, so the budgets of
-columns 1 and 2 count from the phase's edge where the divider makes it. The
-tile registers see that edge about 0.5 ns later at SS, which leaves 2.0 ns
-of the input window and holds an output 0.5 ns past the edge. The sign-off
-judges those ports by these figures.
+columns 1 and 2 count from the phase's edge at the clock pin of the
+column's north tile (``u_tile1/clk`` and ``u_tile2/clk``). In the 52%
+outline the tile registers see the phase 0.563 ns after the divider's edge
+at SS, of which the tile's own tree is about 0.18 ns, so counting from the
+divider's edge, as the first outline did, would have left 1.94 ns of the
+input window, short of the 1.95 ns the sign-off allows.
 
 Budgets inside the stripe
 -------------------------

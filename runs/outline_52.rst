@@ -299,3 +299,48 @@ further out. The tile north inputs gain and the north outputs lose hold
 cells because the tiles now sit 5.6 ps early to 4.1 ps late of the stripe's
 mean at FF, where in 1.0 they sat up to 10.2 ps early. The test-mode
 stage's cells are buffers now.
+
+Sign-off
+========
+
+The tile's whole run with ``--record`` (``-j 6``, beside the timed scan_en
+simulations and CI in a clean clone) took 1 h 13 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS rename_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_ops_per_cycle=10 bench_ops_per_cycle_scarce=8.93 bench_ops_per_cycle_ten_free=10 synth_cells=69784
+     die_area_um2=21724 core_area_um2=20832 cell_area_um2=10993 wire_length_um=7.7924e+05 power_mw=39.273
+     setup_slack_ns=0.032655 hold_slack_ns=0.011472
+   slack setup/func/SS   0.032655 ns, u_free_list.freed_q[26]$_SDFF_PP0_/QN to u_free_list.sum_q[9][7]$_SDFF_PP0_/D
+   slack output_setup/func/SS   0.037706 ns, rst_n to ren_valid
+   ir drop/VDD 0.33557 % (at most 0.6), drop/VSS 0.32986 %
+   mutants 27 of 30 (2 others proved equivalent), control 19 of 20
+
+The tile's scan-shift configuration (design, bench, power and IR alone):
+5.68 mW, IR 0.041% (VDD) and 0.039% (VSS).
+
+The stripe's first whole run on the kept layout failed two checks and was
+stopped after 25 of its checks:
+
+.. code-block:: text
+
+   FAIL  sdc          27 of 31 items passed, 831 s
+           fail input_delay/shift: tile1_br_checkpoint[0], ... and 593 more: [-0.5629, 1.937] ns
+                against the mean clock arrival at SS (min at most 0, max at least 1.95)
+           fail output_delay/shift: tile1_br_ready, ... and 691 more: [0.5629, 1.563] ns ...
+   FAIL  ir           0 of 2 items passed, 903 s
+           fail drop/VDD: 2.0171 % (at most 1.8), 14.1 mV at u_tile1 (329.724, 168.534)
+           note: static, with ideal supplies: VDD at the 440 points of power.sources
+
+The sign-off configurations still held the first outline's 440 feed points
+a net, copied from the power grid step's file, so the new 90-bump array was
+fed at the old 68 bumps' places. ``make bump-sources`` now copies the
+points (585 on VDD, 575 on VSS). Phases 1 and 2 in the test modes clock only
+the tiles of columns 1 and 2, which the mean arrival that the constraints
+count from leaves out as registers inside blocks, so those ports counted
+from the ideal edge of the phase. The tile registers see it 0.563 ns later
+in the wider stripe (just over 0.5 ns in the first), past the 0.55 ns that
+the check allows. Those ports now count from the clock pin of the column's
+north tile. The stripe was rebuilt with that constraint and came out the
+same, cell for cell and in every timing figure above.
