@@ -11,14 +11,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # stripe grid
-# M7 lands on the tiles' M6 straps, and M8 and M9 carry the bump current across the die. The M8 and M9 straps are
-# 1.6 um wide, so VDD and VSS stand 1.2 um apart to keep the 1.0 um spacing of wide wires on those layers.
+# M7 lands on the tiles' M6 straps, and M8 and M9 carry the bump current across the die. In the 52% outline the
+# middle columns' tiles saw 1.83% static drop at their pins, over the stripe's 1.8%, with M7 straps 0.544 um wide and
+# M8 and M9 straps 1.6 um wide. M7 is now 0.8 um wide, with more cuts onto the tiles' straps, and M8 and M9 1.8 um,
+# so that VDD and VSS stand the 1.0 um apart that wide wires on those layers need.
 define_pdn_grid -name stripe -voltage_domains CORE
 add_pdn_stripe -grid stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid stripe -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid stripe -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.0
-add_pdn_stripe -grid stripe -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.0
+add_pdn_stripe -grid stripe -layer M7 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid stripe -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
+add_pdn_stripe -grid stripe -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 
 # The stock via arrays break the deck's cut spacing on V6 (45 nm wanted) and the GDS check on V8, so both get a
 # wider cut pitch.
@@ -72,7 +74,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$y_first + $row * $bump_pitch}]
     set points 0
     foreach strap [lsort -real -unique [dict get $straps $net]] {
-      if {abs($strap - $x) > ($pad - 1.6) / 2} {
+      if {abs($strap - $x) > ($pad - 1.8) / 2} {
         continue
       }
       for {set step -2} {$step <= 2} {incr step} {
