@@ -445,17 +445,17 @@ bumps through a grid of its own:
      - 90 bumps, 18 columns by 5 rows, VDD and VSS in a checkerboard
    * - M9
      - vertical
-     - 1.6
+     - 1.8
      - 5.6 a net, the nets 2.8 apart
      - takes the bump current, each pad on the straps of its own net
    * - M8
      - horizontal
-     - 1.6
+     - 1.8
      - 5.6 a net, the nets 2.8 apart
      - spreads it along the die
    * - M7
      - vertical
-     - 0.544
+     - 0.8
      - 5.4 a net, the nets 2.7 apart
      - lands on the tiles' M6 straps and the stripe's rails
    * - M6 (tile pins)

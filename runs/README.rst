@@ -295,13 +295,23 @@ markers. A dash means the stage did not produce the figure.
      - `outline_52`_
    * - stripe-outline-4
      - stripe
-     - routing and stream-out, signed off
+     - routing and stream-out; sign-off failed on test-mode port windows and IR
      - 117.9
      - 0
      - 15.9
      - 0
      - 0
      - 2,596 (own cells)
+     - `outline_52`_
+   * - stripe-outline-5
+     - stripe
+     - routing and stream-out
+     - 112.8
+     - 0
+     - 16.1
+     - 0
+     - 0
+     - 2,559 (own cells)
      - `outline_52`_
 
 .. _first_synthesis: first_synthesis.rst

@@ -250,7 +250,13 @@ Stripe
      - func setup +93.8 ps at SS, hold +15.8 ps at FF
    * - 4
      - as 3, around trial 7 of the tile
-     - func setup +117.9 ps at SS, hold +15.9 ps at FF, kept
+     - func setup +117.9 ps at SS, hold +15.9 ps at FF; in sign-off the
+       test-mode port windows of columns 1 and 2 and the static drop at
+       the middle tiles failed (see Sign-off)
+   * - 5
+     - as 4, with the test-mode ports of columns 1 and 2 counted from their
+       tiles' clock pins, M7 straps 0.8 um and M8 and M9 straps 1.8 um
+     - func setup +112.8 ps at SS, hold +16.1 ps at FF, kept
 
 In trial 2 the test-mode hold stage padded the APB-to-synchronizer paths,
 which share their last gate with the core reset, with nine delay cells:
@@ -268,15 +274,15 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
 
 .. code-block:: text
 
-   1.1: 10552 hold buffers of 25914 cells, 770.5 of 2595.6 um2
-   row-end bus inputs                      3402 buffers   1056 endpoints    260.1 um2
-   tile north inputs                       1266 buffers   1157 endpoints     74.1 um2
-   tile north outputs                       752 buffers    738 endpoints     45.1 um2
-   row-end bus outputs                     1893 buffers   1057 endpoints    111.8 um2
+   1.1: 9877 hold buffers of 25274 cells, 730.1 of 2558.9 um2
+   row-end bus inputs                      3168 buffers   1056 endpoints    246.3 um2
+   tile north inputs                       1072 buffers   1027 endpoints     62.9 um2
+   tile north outputs                       779 buffers    743 endpoints     46.3 um2
+   row-end bus outputs                     1616 buffers   1057 endpoints     95.0 um2
    tile-to-tile bus                           0 buffers      0 endpoints      0.0 um2
    test-mode paths (test_hold stage)       3209 buffers   2226 endpoints    277.2 um2
-   scan hops in the functional mode           3 buffers      3 endpoints      0.2 um2
-   other                                     27 buffers     20 endpoints      2.0 um2
+   scan hops in the functional mode           5 buffers      5 endpoints      0.3 um2
+   other                                     28 buffers     21 endpoints      2.0 um2
 
    1.0: 9127 hold buffers of 24280 cells, 691.6 of 2496.3 um2
    row-end bus inputs                      3075 buffers   1056 endpoints    240.9 um2
@@ -287,18 +293,16 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
    scan hops in the functional mode           4 buffers      4 endpoints      0.3 um2
    other                                     69 buffers     47 endpoints      5.2 um2
 
-The row-end bus inputs take 3.2 buffers an endpoint, against 2.9. Before
-repair, at the clock-tree stage, they missed hold at FF by up to 68.8 ps
-with -68.1 ns in all, against 67.0 ps and -64.8 ns in 1.0, about 3 ps more
-an endpoint. On the routed stripes at FF (the flow's extraction), the west
-row-end registers that these inputs meet are clocked at 258.8 and 259.2 ps
-on average, against 253.8 and 253.2 ps in 1.0, while the stripe's mean
-stays at 273.3 ps (272.8 ps). Their branch hangs on column 0's mux, whose
-tree is balanced to its farthest sink, and the wider stripe puts that sink
-further out. The tile north inputs gain and the north outputs lose hold
-cells because the tiles now sit 5.6 ps early to 4.1 ps late of the stripe's
-mean at FF, where in 1.0 they sat up to 10.2 ps early. The test-mode
-stage's cells are buffers now.
+The row-end bus inputs take 3.0 buffers an endpoint, against 2.9. Their
+input budgets count from the stripe's mean clock arrival, and at FF the
+west row-end registers that they meet sit 16.9 ps before that mean on the
+routed stripe (the flow's extraction), against 19.3 ps in 1.0, so they need
+about 2 ps more hold each. Before repair, at the clock-tree stage, they
+missed hold by up to 68.8 ps with -68.1 ns in all, against 67.0 ps and
+-64.8 ns in 1.0. The tile north inputs gain and the north outputs lose
+hold cells because the tiles now sit 8.1 ps early to 3.7 ps late of the
+stripe's mean at FF, where in 1.0 they sat up to 10.2 ps early. The
+test-mode stage's cells are buffers now.
 
 Sign-off
 ========
