@@ -348,3 +348,35 @@ in the wider stripe (just over 0.5 ns in the first), past the 0.55 ns that
 the check allows. Those ports now count from the clock pin of the column's
 north tile. The stripe was rebuilt with that constraint and came out the
 same, cell for cell and in every timing figure above.
+
+The second whole run passed the port windows and failed the static drop
+with the right feed points, at the middle columns' tiles:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 909 s
+           fail drop/VDD: 1.8279 % (at most 1.8), 12.8 mV at u_tile5 (329.724, 55.938)
+           fail drop/VSS: 1.8553 % (at most 1.8), 13 mV at u_tile6 (543.132, 56.322)
+
+The first outline had 1.67%. The stripe's straps were widened where the
+layers allow: M7 from 0.544 to 0.8 um, with more cuts onto the tiles' M6
+straps, and M8 and M9 from 1.6 to 1.8 um, at the 1.0 um spacing that wide
+wires need on them (stripe trial 5). The run was stopped, and the third
+passed IR at 1.61% (VDD) and 1.66% (VSS), and 1.61% and 1.66% in the
+scan-shift configuration at 315.3 mW. It failed the DRC deck:
+
+.. code-block:: text
+
+   FAIL  drc
+           fail rule/V6.S.1-2-3: 252 of 'Min. spacing between V6 : 45nm' at (872.72, 57.00) in rename_stripe,
+                (872.72, 57.77) in rename_stripe, (872.72, 57.58) in rename_stripe and 249 more
+
+All lie on the east edge of the die, where the wider pattern left the last
+VSS strap of M7 (centre 873.1 um) cut to a 0.06 um sliver inside the die,
+whose via stacks broke the cut spacing. The pattern now starts 1.2 um in,
+which keeps that strap outside the die (stripe trial 6). Flat timing of the
+shift and capture modes on that run's parasitics stopped reading the test
+constraints, since flat the tiles are modules and their clock pins carry no
+clock; the tile clock pin is now the reference only where the mean
+arrival finds no register, and flat it finds the tiles' own. Flat timing of
+the functional mode on that build: setup +32.0 ps at SS, hold +4.7 ps at FF.

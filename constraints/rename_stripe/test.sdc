@@ -32,9 +32,9 @@ set input_window 2500
 set output_window 1000
 foreach column {0 1 2 3} {
   set reference [at_mean_arrival scan_phase[expr {3 - $column}]]
-  # Phases 1 and 2 clock the tiles of columns 2 and 1 alone, whose registers the mean leaves out as the blocks'
-  # own, so those ports count from the clock pin of the column's north tile.
-  if {$column in {1 2}} {
+  # Phases 1 and 2 clock the tiles of columns 2 and 1 alone, whose registers the mean leaves out where the tiles
+  # are blocks, so those ports then count from the clock pin of the column's north tile. Flat, the mean finds them.
+  if {$column in {1 2} && [llength $reference] == 2} {
     lappend reference -reference_pin [get_pins u_tile${column}/clk]
   }
   set ports [list tile${column}_* tile[expr {$column + 4}]_*]

@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name stripe -voltage_domains CORE
 add_pdn_stripe -grid stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid stripe -layer M7 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+# The M7 pattern starts 1.2 um in, so that no strap is cut by the east edge of the die, where a sliver of one
+# broke the V6 cut spacing.
+add_pdn_stripe -grid stripe -layer M7 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid stripe -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 add_pdn_stripe -grid stripe -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 
