@@ -164,9 +164,9 @@ the mean of the stripe's own registers on that clock. The stripe's tree must
 hold every tile within -55 to +45 ps of that mean (the plan, section Port
 budgets).
 
-The figures are those of the routed stripe of the closure build, measured
-flat by ``make clock-figures`` with both levels' sign-off parasitics (run
-Stripe sign-off of the closed design).
+The figures are those of the routed stripe of the 52% outline, measured
+flat by ``make clock-figures`` with both levels' sign-off parasitics (the
+run record Tile and stripe in the 52% outline).
 
 .. list-table::
    :header-rows: 1
@@ -179,83 +179,83 @@ Stripe sign-off of the closed design).
      - Skew FF (ps)
    * - ``core_clk``, stripe's own
      - 2,152
-     - 414.4
-     - 27.8
-     - 275.0
-     - 20.7
+     - 413.3
+     - 37.8
+     - 279.7
+     - 23.7
    * - ``core_clk``, each tile
      - 7,330 a tile
-     - 392.4 to 411.0
-     - 14.2
-     - 266.4 to 277.8
-     - 13.1
+     - 389.8 to 405.0
+     - 18.2
+     - 268.3 to 278.7
+     - 15.4
    * - ``core_clk``, all
      - 60,792
-     - 386.6 to 429.4
-     - 42.9
-     - 259.1 to 288.0
-     - 28.9
+     - 383.5 to 430.0
+     - 46.5
+     - 261.7 to 291.5
+     - 29.8
    * - ``core_clk``, tile offset
      -
-     - -21.9 to -3.3
+     - -23.5 to -8.3
      -
-     - -8.5 to +2.8
+     - -11.5 to -1.0
      -
    * - ``apb_clk``
      - 83
-     - 413.2
-     - 2.2
-     - 284.9
-     - 5.2
+     - 414.8
+     - 6.7
+     - 291.4
+     - 7.3
    * - ``tck``
      - 47
-     - 192.9
+     - 205.9
      - 0.8
-     - 124.9
-     - 0.8
+     - 134.5
+     - 0.9
    * - ``scan_phase0``, east row ends
      - 1,058
-     - 854.4
-     - 7.2
-     - 486.4
-     - 3.6
+     - 842.9
+     - 7.6
+     - 489.7
+     - 4.0
    * - ``scan_phase0``, tiles 3 and 7
      - 14,660
-     - 846.5
-     - 14.2
-     - 485.8
-     - 13.1
+     - 840.6
+     - 18.2
+     - 488.9
+     - 15.4
    * - ``scan_phase1``, tiles 2 and 6
      - 14,660
-     - 742.1
-     - 14.2
-     - 426.4
-     - 13.1
+     - 746.8
+     - 18.5
+     - 431.1
+     - 15.7
    * - ``scan_phase2``, tiles 1 and 5
      - 14,660
-     - 639.9
-     - 14.4
-     - 377.9
-     - 13.4
+     - 621.6
+     - 18.2
+     - 372.6
+     - 15.4
    * - ``scan_phase3``, west row ends, channel and APB registers
      - 1,177
-     - 872.0
-     - 313.6
-     - 490.9
-     - 149.5
+     - 904.6
+     - 333.6
+     - 513.9
+     - 157.4
    * - ``scan_phase3``, tiles 0 and 4
      - 14,660
-     - 883.0
-     - 14.2
-     - 498.1
-     - 13.1
+     - 905.1
+     - 18.2
+     - 514.1
+     - 15.4
 
 The stripe's own mean counts the same registers as the sign-off's budgets,
 without the tiles. A phase's insertion counts from the edge at the ``tck``
 pin that makes it, so it includes the divider. The twelve lockup latches of
 each tile and the registers of the phase divider are not counted. The spread
 of phase 3 over the stripe's own registers is that of the APB registers,
-whose clock mux of their own delivers the phase about 285 ps before the
+whose clock mux of their own delivers the phase about 310 ps before the
 channel and row-end registers at SS, within the 500 ps that the sign-off
 allows a test clock's port registers. The scan hops from the APB registers
 pass a lockup latch on the APB clock, and the test-mode hold stage pads the
@@ -455,7 +455,7 @@ bumps through a grid of its own:
      - spreads it along the die
    * - M7
      - vertical
-     - 0.8
+     - 0.544
      - 5.4 a net, the nets 2.7 apart
      - lands on the tiles' M6 straps and the stripe's rails
    * - M6 (tile pins)

@@ -1152,15 +1152,15 @@ the middle, on the flow's own extraction.
 Below the muxes the tree builder's branches hold the row-end registers and
 the channel logic to the mean of the tile registers, whose internal
 insertion (about 180 ps at SS) the tile views give. By the layout flow's own
-report of the routed stripe, the stripe's registers switch at 402.0 ps at SS
-and 268.6 ps at FF on average, and the tile registers lie within -18.1 to
--1.0 ps of that mean at SS and -8.1 to +3.7 ps at FF. Column 0, whose mux
+report of the routed stripe, the stripe's registers switch at 407.9 ps at SS
+and 274.6 ps at FF on average, and the tile registers lie within -17.9 to
+-0.9 ps of that mean at SS and -8.2 to +3.6 ps at FF. Column 0, whose mux
 also clocks the west row ends and the channel registers, runs about 10 ps
 later than the other columns. The channel registers are kept within about
 320 um of that mux, because its tree is balanced to its farthest sink.
 
 The stripe routes signals to M7. M8 and M9 carry power only. M7 vertical
-straps, 0.8 um wide at 5.4 um, land on the tiles' M6 straps, with M8
+straps, 0.544 um wide at 5.4 um, land on the tiles' M6 straps, with M8
 horizontal and M9 vertical straps, 1.8 um wide at 5.6 um, above them. The
-first outline's 0.544 um and 1.6 um straps left the middle tiles of the
+first outline's 1.6 um straps on M8 and M9 left the middle tiles of the
 larger stripe 1.83% below the supply at their pins, over the stripe's 1.8%.

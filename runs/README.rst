@@ -305,13 +305,23 @@ markers. A dash means the stage did not produce the figure.
      - `outline_52`_
    * - stripe-outline-5
      - stripe
-     - routing and stream-out
+     - routing and stream-out; sign-off failed on V6 spacing at the east edge
      - 112.8
      - 0
      - 16.1
      - 0
      - 0
      - 2,559 (own cells)
+     - `outline_52`_
+   * - stripe-outline-6
+     - stripe
+     - routing and stream-out
+     - 114.6
+     - 0
+     - 16.0
+     - 0
+     - 0
+     - 2,570 (own cells)
      - `outline_52`_
 
 .. _first_synthesis: first_synthesis.rst

@@ -256,7 +256,17 @@ Stripe
    * - 5
      - as 4, with the test-mode ports of columns 1 and 2 counted from their
        tiles' clock pins, M7 straps 0.8 um and M8 and M9 straps 1.8 um
-     - func setup +112.8 ps at SS, hold +16.1 ps at FF, kept
+     - func setup +112.8 ps at SS, hold +16.1 ps at FF; in sign-off the DRC
+       deck found a cut M7 strap at the east edge
+   * - 6
+     - as 5, with the M7 pattern 1.2 um in
+     - func setup +114.6 ps at SS, hold +16.0 ps at FF; in sign-off the DRC
+       deck found the 0.8 um M7 straps over its width limit and V6 cuts
+       40 nm apart at the east bus pins
+   * - 7
+     - as 4 with the wider M8 and M9 straps and the test-mode port
+       references, M7 back at 0.544 um
+     - STRIPE7
 
 In trial 2 the test-mode hold stage padded the APB-to-synchronizer paths,
 which share their last gate with the core reset, with nine delay cells:
@@ -274,15 +284,15 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
 
 .. code-block:: text
 
-   1.1: 9877 hold buffers of 25274 cells, 730.1 of 2558.9 um2
-   row-end bus inputs                      3168 buffers   1056 endpoints    246.3 um2
-   tile north inputs                       1072 buffers   1027 endpoints     62.9 um2
-   tile north outputs                       779 buffers    743 endpoints     46.3 um2
-   row-end bus outputs                     1616 buffers   1057 endpoints     95.0 um2
+   1.1: 10093 hold buffers of 25479 cells, 742.8 of 2570.2 um2
+   row-end bus inputs                      3157 buffers   1056 endpoints    245.7 um2
+   tile north inputs                       1060 buffers    992 endpoints     62.3 um2
+   tile north outputs                       721 buffers    707 endpoints     42.9 um2
+   row-end bus outputs                     1912 buffers   1058 endpoints    112.2 um2
    tile-to-tile bus                           0 buffers      0 endpoints      0.0 um2
    test-mode paths (test_hold stage)       3209 buffers   2226 endpoints    277.2 um2
-   scan hops in the functional mode           5 buffers      5 endpoints      0.3 um2
-   other                                     28 buffers     21 endpoints      2.0 um2
+   scan hops in the functional mode           6 buffers      6 endpoints      0.4 um2
+   other                                     28 buffers     20 endpoints      2.1 um2
 
    1.0: 9127 hold buffers of 24280 cells, 691.6 of 2496.3 um2
    row-end bus inputs                      3075 buffers   1056 endpoints    240.9 um2
@@ -295,12 +305,12 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
 
 The row-end bus inputs take 3.0 buffers an endpoint, against 2.9. Their
 input budgets count from the stripe's mean clock arrival, and at FF the
-west row-end registers that they meet sit 16.9 ps before that mean on the
+west row-end registers that they meet sit 16.0 ps before that mean on the
 routed stripe (the flow's extraction), against 19.3 ps in 1.0, so they need
-about 2 ps more hold each. Before repair, at the clock-tree stage, they
+about 3 ps more hold each. Before repair, at the clock-tree stage, they
 missed hold by up to 68.8 ps with -68.1 ns in all, against 67.0 ps and
 -64.8 ns in 1.0. The tile north inputs gain and the north outputs lose
-hold cells because the tiles now sit 8.1 ps early to 3.7 ps late of the
+hold cells because the tiles now sit 8.2 ps early to 3.6 ps late of the
 stripe's mean at FF, where in 1.0 they sat up to 10.2 ps early. The
 test-mode stage's cells are buffers now.
 
@@ -371,10 +381,26 @@ scan-shift configuration at 315.3 mW. It failed the DRC deck:
            fail rule/V6.S.1-2-3: 252 of 'Min. spacing between V6 : 45nm' at (872.72, 57.00) in rename_stripe,
                 (872.72, 57.77) in rename_stripe, (872.72, 57.58) in rename_stripe and 249 more
 
-All lie on the east edge of the die, where the wider pattern left the last
-VSS strap of M7 (centre 873.1 um) cut to a 0.06 um sliver inside the die,
-whose via stacks broke the cut spacing. The pattern now starts 1.2 um in,
-which keeps that strap outside the die (stripe trial 6). Flat timing of the
+All lie on the east edge of the die. They were first put down to the last
+VSS strap of the wider M7 pattern, thought to be cut to a sliver inside the
+die, and the pattern was moved 1.2 um in (stripe trial 6). The fourth whole
+run found the same markers at other heights of that edge, and a second
+failure:
+
+.. code-block:: text
+
+   FAIL  drc
+           fail rule/M7.W.2: 323 of 'Max. horizontal width of M7 : 640nm' at (1.47, 112.05) in rename_stripe, ...
+           fail rule/V6.S.1-2-3: 252 of 'Min. spacing between V6 : 45nm' at (872.72, 37.04) in rename_stripe, ...
+
+The GDS there holds no strap: the V6 cuts are the router's, from M7 jogs
+onto the M6 bus pins of the east edge, 40 nm apart where the deck wants
+45 nm, which the router's own rules let pass. They came with the 0.8 um M7
+straps, which the deck also refuses over 0.64 um. M7 is back at 0.544 um
+with the wider M8 and M9 kept (stripe trial 7): the drop had fallen by 12%,
+about what 12.5% more metal on M8 and M9 alone gives, so those layers carry
+most of it.
+Flat timing of the
 shift and capture modes on that run's parasitics stopped reading the test
 constraints, since flat the tiles are modules and their clock pins carry no
 clock; the tile clock pin is now the reference only where the mean

@@ -12,15 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # stripe grid
 # M7 lands on the tiles' M6 straps, and M8 and M9 carry the bump current across the die. In the 52% outline the
-# middle columns' tiles saw 1.83% static drop at their pins, over the stripe's 1.8%, with M7 straps 0.544 um wide and
-# M8 and M9 straps 1.6 um wide. M7 is now 0.8 um wide, with more cuts onto the tiles' straps, and M8 and M9 1.8 um,
-# so that VDD and VSS stand the 1.0 um apart that wide wires on those layers need.
+# middle columns' tiles saw 1.83% static drop at their pins, over the stripe's 1.8%, with M8 and M9 straps 1.6 um
+# wide. They are now 1.8 um, so that VDD and VSS stand the 1.0 um apart that wide wires on those layers need. M7 stays
+# at 0.544 um: at 0.8 um it broke the deck's 0.64 um width limit, and the router then stacked V6 cuts 40 nm apart at
+# the east bus pins.
 define_pdn_grid -name stripe -voltage_domains CORE
 add_pdn_stripe -grid stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid stripe -layer M2 -width 0.018 -followpins
-# The M7 pattern starts 1.2 um in, so that no strap is cut by the east edge of the die, where a sliver of one
-# broke the V6 cut spacing.
-add_pdn_stripe -grid stripe -layer M7 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid stripe -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid stripe -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 add_pdn_stripe -grid stripe -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 
