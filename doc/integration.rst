@@ -6,14 +6,14 @@ Integration notes
 the interconnect spine. It holds the rename tiles of all eight cores, the
 spine bus stages of both rows, an APB slave for configuration, the reset
 synchronizers, a TAP and the scan clock generator. Both levels are routed
-in the 52% outline and were signed off in the first outline. The outline,
-placement, pin, supply grid and bump figures below are read from the final
-layouts of the build of the 52% outline, recorded in the run record Tile and
-stripe in the 52% outline. Unless a table names another run, the timing,
-power, IR drop, model and scan figures are those of the closure build in the
-first outline and of the whole sign-off runs of both levels on it, recorded
-in the run record Closure build. The abstract delivered with the block is
-the reference for every shape.
+in the 52% outline. The tile is signed off there, and the stripe passes
+every sign-off check but the DRC deck (the README's open items). The
+outline, placement, pin, supply grid, bump, clock, timing and IR figures
+below come from the build of the 52% outline and its sign-off runs,
+recorded in the run record Tile and stripe in the 52% outline. The
+hand-off views, their model check and the scan figures that name the run
+record Closure build are those of the first outline. The abstract delivered
+with the block is the reference for every shape.
 
 Outline and placement
 =====================
@@ -179,75 +179,75 @@ run record Tile and stripe in the 52% outline).
      - Skew FF (ps)
    * - ``core_clk``, stripe's own
      - 2,152
-     - 413.3
-     - 37.8
-     - 279.7
-     - 23.7
+     - 410.9
+     - 41.7
+     - 278.0
+     - 26.1
    * - ``core_clk``, each tile
      - 7,330 a tile
-     - 389.8 to 405.0
+     - 389.2 to 404.3
      - 18.2
-     - 268.3 to 278.7
+     - 267.2 to 278.1
      - 15.4
    * - ``core_clk``, all
      - 60,792
-     - 383.5 to 430.0
-     - 46.5
-     - 261.7 to 291.5
-     - 29.8
+     - 383.0 to 429.8
+     - 46.8
+     - 260.6 to 290.7
+     - 30.0
    * - ``core_clk``, tile offset
      -
-     - -23.5 to -8.3
+     - -21.6 to -6.5
      -
-     - -11.5 to -1.0
+     - -10.8 to +0.1
      -
    * - ``apb_clk``
      - 83
-     - 414.8
-     - 6.7
-     - 291.4
-     - 7.3
+     - 405.8
+     - 6.4
+     - 283.4
+     - 7.4
    * - ``tck``
      - 47
-     - 205.9
+     - 202.0
+     - 0.7
+     - 131.8
      - 0.8
-     - 134.5
-     - 0.9
    * - ``scan_phase0``, east row ends
      - 1,058
-     - 842.9
-     - 7.6
-     - 489.7
-     - 4.0
+     - 929.5
+     - 7.0
+     - 527.1
+     - 3.9
    * - ``scan_phase0``, tiles 3 and 7
      - 14,660
-     - 840.6
+     - 929.0
      - 18.2
-     - 488.9
+     - 527.6
      - 15.4
    * - ``scan_phase1``, tiles 2 and 6
      - 14,660
-     - 746.8
+     - 740.6
      - 18.5
-     - 431.1
+     - 429.8
      - 15.7
    * - ``scan_phase2``, tiles 1 and 5
      - 14,660
-     - 621.6
+     - 616.2
      - 18.2
-     - 372.6
+     - 369.1
      - 15.4
    * - ``scan_phase3``, west row ends, channel and APB registers
      - 1,177
-     - 904.6
-     - 333.6
-     - 513.9
-     - 157.4
+     - 891.7
+     - 356.0
+     - 502.3
+     - 165.5
    * - ``scan_phase3``, tiles 0 and 4
      - 14,660
-     - 905.1
+     - 893.2
      - 18.2
-     - 514.1
+     - 502.4
      - 15.4
 
 The stripe's own mean counts the same registers as the sign-off's budgets,
@@ -255,7 +255,7 @@ without the tiles. A phase's insertion counts from the edge at the ``tck``
 pin that makes it, so it includes the divider. The twelve lockup latches of
 each tile and the registers of the phase divider are not counted. The spread
 of phase 3 over the stripe's own registers is that of the APB registers,
-whose clock mux of their own delivers the phase about 310 ps before the
+whose clock mux of their own delivers the phase about 330 ps before the
 channel and row-end registers at SS, within the 500 ps that the sign-off
 allows a test clock's port registers. The scan hops from the APB registers
 pass a lockup latch on the APB clock, and the test-mode hold stage pads the
@@ -418,8 +418,8 @@ takes, +100 ps on the tile's inputs and +120 ps on its outputs, are derived
 in the plan, section Port budgets. A different port buffer or a wider clock
 window must be traded against them. Flat timing of the whole stripe with
 both levels' sign-off parasitics meets these budgets in every mode at SS
-and FF, with setup +29.2 ps in func at SS and hold +6.7 ps at FF (``make
-flat-timing``, the run record Stripe second sign-off runs).
+and FF, with setup +32.0 ps in func at SS and hold +6.8 ps at FF (``make
+flat-timing``, the run record Tile and stripe in the 52% outline).
 
 Power
 =====
@@ -505,39 +505,39 @@ bump drop are the chiplet's.
      - At 1.25 x peak (%)
      - Limit (%)
    * - func, VDD
-     - 0.338
-     - 1.652
-     - 1.990
-     - 2.49
+     - 0.336
+     - 1.690
+     - 2.026
+     - 2.53
      - 3
    * - func, VSS
-     - 0.346
-     - 1.671
-     - 2.017
-     - 2.52
+     - 0.330
+     - 1.734
+     - 2.064
+     - 2.58
      - 3
    * - shift, VDD
-     - 0.044
-     - 1.646
-     - 1.690
-     - 2.11
+     - 0.041
+     - 1.688
+     - 1.729
+     - 2.16
      - 3
    * - shift, VSS
-     - 0.040
-     - 1.667
-     - 1.707
-     - 2.13
+     - 0.039
+     - 1.731
+     - 1.770
+     - 2.21
      - 3
 
 The functional figures come from the tile's whole sign-off run, at the
-workload's 39.56 mW a tile, and the stripe's, at 328.0 mW in all, both of
-the closed design. The scan-shift figures come from the scan-shift power
+workload's 39.27 mW a tile, and the stripe's, at 325.2 mW in all, both in
+the 52% outline. The scan-shift figures come from the scan-shift power
 configuration of each level, run on the same layouts with the power and IR
-checks alone. There the tile draws 5.70 mW with every flop toggling on about
-half of the cycles, and the stripe 317.5 mW with a 50% toggle stream in
-every chain while each tile still counts at its functional 39.56 mW, which
+checks alone. There the tile draws 5.68 mW with every flop toggling on about
+half of the cycles, and the stripe 315.3 mW with a 50% toggle stream in
+every chain while each tile still counts at its functional 39.27 mW, which
 bounds the stripe's share. The worst stripe points lie at the tile pins of
-tile 0 (VDD, 11.6 mV) and tile 6 (VSS, 11.7 mV) at a nominal 0.7 V. The split
+tile 1 (VDD, 11.8 mV) and tile 6 (VSS, 12.1 mV) at a nominal 0.7 V. The split
 held by the sign-off is 0.6% for the tile and 1.8% for the stripe, 2.4% in
 all at the measured peak.
 

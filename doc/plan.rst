@@ -1152,9 +1152,9 @@ the middle, on the flow's own extraction.
 Below the muxes the tree builder's branches hold the row-end registers and
 the channel logic to the mean of the tile registers, whose internal
 insertion (about 180 ps at SS) the tile views give. By the layout flow's own
-report of the routed stripe, the stripe's registers switch at 407.9 ps at SS
-and 274.6 ps at FF on average, and the tile registers lie within -17.9 to
--0.9 ps of that mean at SS and -8.2 to +3.6 ps at FF. Column 0, whose mux
+report of the routed stripe, the stripe's registers switch at 407.2 ps at SS
+and 274.3 ps at FF on average, and the tile registers lie within -14.3 to
+-0.8 ps of that mean at SS and -6.0 to +3.6 ps at FF. Column 0, whose mux
 also clocks the west row ends and the channel registers, runs about 10 ps
 later than the other columns. The channel registers are kept within about
 320 um of that mux, because its tree is balanced to its farthest sink.

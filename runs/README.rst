@@ -315,13 +315,23 @@ markers. A dash means the stage did not produce the figure.
      - `outline_52`_
    * - stripe-outline-6
      - stripe
-     - routing and stream-out
+     - routing and stream-out; sign-off failed on M7 width and V6 spacing
      - 114.6
      - 0
      - 16.0
      - 0
      - 0
      - 2,570 (own cells)
+     - `outline_52`_
+   * - stripe-outline-7
+     - stripe
+     - routing and stream-out
+     - 117.7
+     - 0
+     - 15.7
+     - 0
+     - 0
+     - 2,597 (own cells)
      - `outline_52`_
 
 .. _first_synthesis: first_synthesis.rst

@@ -266,7 +266,7 @@ Stripe
    * - 7
      - as 4 with the wider M8 and M9 straps and the test-mode port
        references, M7 back at 0.544 um
-     - STRIPE7
+     - func setup +117.7 ps at SS, hold +15.7 ps at FF, kept
 
 In trial 2 the test-mode hold stage padded the APB-to-synchronizer paths,
 which share their last gate with the core reset, with nine delay cells:
@@ -284,15 +284,15 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
 
 .. code-block:: text
 
-   1.1: 10093 hold buffers of 25479 cells, 742.8 of 2570.2 um2
-   row-end bus inputs                      3157 buffers   1056 endpoints    245.7 um2
-   tile north inputs                       1060 buffers    992 endpoints     62.3 um2
-   tile north outputs                       721 buffers    707 endpoints     42.9 um2
-   row-end bus outputs                     1912 buffers   1058 endpoints    112.2 um2
+   1.1: 10580 hold buffers of 25942 cells, 772.1 of 2597.2 um2
+   row-end bus inputs                      3459 buffers   1056 endpoints    263.4 um2
+   tile north inputs                       1269 buffers   1162 endpoints     74.3 um2
+   tile north outputs                       752 buffers    738 endpoints     45.1 um2
+   row-end bus outputs                     1861 buffers   1057 endpoints    109.9 um2
    tile-to-tile bus                           0 buffers      0 endpoints      0.0 um2
    test-mode paths (test_hold stage)       3209 buffers   2226 endpoints    277.2 um2
-   scan hops in the functional mode           6 buffers      6 endpoints      0.4 um2
-   other                                     28 buffers     20 endpoints      2.1 um2
+   scan hops in the functional mode           3 buffers      3 endpoints      0.2 um2
+   other                                     27 buffers     20 endpoints      2.0 um2
 
    1.0: 9127 hold buffers of 24280 cells, 691.6 of 2496.3 um2
    row-end bus inputs                      3075 buffers   1056 endpoints    240.9 um2
@@ -303,14 +303,14 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
    scan hops in the functional mode           4 buffers      4 endpoints      0.3 um2
    other                                     69 buffers     47 endpoints      5.2 um2
 
-The row-end bus inputs take 3.0 buffers an endpoint, against 2.9. Their
+The row-end bus inputs take 3.3 buffers an endpoint, against 2.9. Their
 input budgets count from the stripe's mean clock arrival, and at FF the
-west row-end registers that they meet sit 16.0 ps before that mean on the
+west row-end registers that they meet sit 14.2 ps before that mean on the
 routed stripe (the flow's extraction), against 19.3 ps in 1.0, so they need
-about 3 ps more hold each. Before repair, at the clock-tree stage, they
+about 5 ps more hold each. Before repair, at the clock-tree stage, they
 missed hold by up to 68.8 ps with -68.1 ns in all, against 67.0 ps and
 -64.8 ns in 1.0. The tile north inputs gain and the north outputs lose
-hold cells because the tiles now sit 8.2 ps early to 3.6 ps late of the
+hold cells because the tiles now sit 6.0 ps early to 3.6 ps late of the
 stripe's mean at FF, where in 1.0 they sat up to 10.2 ps early. The
 test-mode stage's cells are buffers now.
 
@@ -406,3 +406,144 @@ constraints, since flat the tiles are modules and their clock pins carry no
 clock; the tile clock pin is now the reference only where the mean
 arrival finds no register, and flat it finds the tiles' own. Flat timing of
 the functional mode on that build: setup +32.0 ps at SS, hold +4.7 ps at FF.
+
+The fifth whole run, on stripe trial 7, passed every check but the DRC
+deck, whose V6 markers stayed with M7 back at 0.544 um:
+
+.. code-block:: text
+
+   FAIL  drc
+           fail rule/V6.S.1-2-3: 252 of 'Min. spacing between V6 : 45nm' at (872.72, 32.81) in rename_stripe, ...
+   SIGNOFF FAIL rename_stripe (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=4781 die_area_um2=1.9588e+05 core_area_um2=1.9523e+05 cell_area_um2=2597.2 wire_length_um=1.3771e+05
+     power_mw=325.15 setup_slack_ns=0.11347 hold_slack_ns=0.013938
+   ir drop/VDD 1.6903 % (at most 1.8), drop/VSS 1.7343 %; mutants 29 of 30, control 18 of 20
+
+So the V6 cuts at the east bus pins do not come from the M7 straps' width.
+The router reaches those M6 pins from M7 jogs at the die edge, and its own
+rules let cuts 40 nm apart pass where the deck wants 45 nm. This run's
+figures are the stripe's rows of ``runs/signoff.csv``. The fix was not
+found in this build, and the stripe is not signed off. The scan-shift
+configuration on this layout passed: 315.3 mW, IR 1.688% (VDD) and 1.731%
+(VSS).
+
+Flat timing on this run's parasitics and the tile's (``make flat-timing``)
+met every mode at SS and FF: func setup +32.0 ps at SS and hold +6.8 ps at
+FF, shift and capture +221.2 ps and +11.5 ps. ``make clock-figures`` on the
+same parasitics put the stripe's own ``core_clk`` registers at 410.9 ps at
+SS and 278.0 ps at FF, and the tiles -21.6 to -6.5 ps and -10.8 to +0.1 ps
+from that mean.
+
+The timed scan_en simulation under the tester rule (``make
+scan-en-sim-stripe``) ran on the flow's extraction of the final tile and of
+stripe trial 4, and passed at SS (7,331 s) and FF (6,604 s): 5,111 periods
+from the capture on equal to the zero-delay run on all 12 chains, every
+register's capture unloaded. The kept stripe differs from trial 4 in its
+grid, routing and last hold repair, and the simulation was not repeated on
+it.
+
+Release 1.0 against 1.1
+=======================
+
+Sign-off figures come from the whole runs with ``--record`` (1.0 from
+``runs/release_1_0.rst`` and the closure build), layout figures from the
+flow's final reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - 1.0
+     - 1.1
+   * - Die
+     - 196.02 x 98.01 um, 19,212 um2
+     - 208.44 x 104.22 um, 21,724 um2
+   * - Core
+     - 18,374 um2
+     - 20,832 um2
+   * - Placed, routed utilization
+     - 58.9%, 60.3%
+     - 52.0%, 53.1%
+   * - Cells routed, cell area in sign-off
+     - 89,244, 11,021 um2
+     - 89,411, 10,993 um2
+   * - Setup WNS and TNS at SS
+     - +35.4 ps, 0
+     - +32.7 ps, 0
+   * - Hold at FF
+     - +9.4 ps
+     - +11.5 ps
+   * - SLVT share of logic cells
+     - 24.99%
+     - 23.9%
+   * - Hold buffers
+     - 2.63% of cell area
+     - 2.48%
+   * - Clock insertion, mean at SS and FF (spread at SS)
+     - 190.2 and 118.6 ps (41.5 ps)
+     - 181.1 and 112.1 ps (43.2 ps)
+   * - Power (workload)
+     - 39.56 mW
+     - 39.27 mW
+   * - IR, func and shift (worse rail)
+     - 0.346%, 0.044%
+     - 0.336%, 0.041%
+   * - Wire length
+     - 780,339 um
+     - 779,240 um
+   * - DRC
+     - pass
+     - pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stripe
+     - 1.0
+     - 1.1
+   * - Die
+     - 823.08 x 212.02 um, 174,509 um2
+     - 872.76 x 224.44 um, 195,882 um2
+   * - Own cells routed, of them port buffers and hold cells
+     - 24,280, 7,384, 9,127
+     - 25,942, 7,239, 10,580
+   * - Own cell area in sign-off
+     - 2,496 um2
+     - 2,597 um2
+   * - Setup WNS at SS, hold at FF (tiles by their views)
+     - +48.1 ps, +18.2 ps
+     - +113.5 ps, +13.9 ps
+   * - SLVT share of own cells
+     - 1.7%
+     - 1.4%
+   * - Hold buffers at the row-end bus inputs
+     - 3,075 (2.9 an endpoint)
+     - 3,459 (3.3 an endpoint)
+   * - Clock, own registers' mean at SS and FF
+     - 412.6 and 272.6 ps
+     - 410.9 and 278.0 ps
+   * - Tile offsets from that mean, SS and FF
+     - -22.9 to -2.9, -10.0 to +2.4 ps
+     - -21.6 to -6.5, -10.8 to +0.1 ps
+   * - Power, func and shift
+     - 327.97 mW, 317.5 mW
+     - 325.15 mW, 315.3 mW
+   * - IR, func and shift (worse rail)
+     - 1.671%, 1.67%
+     - 1.734%, 1.731%
+   * - Wire length
+     - 130,683 um
+     - 137,710 um
+   * - DRC
+     - pass
+     - fail, 252 V6 spacing markers at the east bus pins
+   * - Flat timing, func setup at SS and hold at FF
+     - +35.3 ps, +6.8 ps
+     - +32.0 ps, +6.8 ps
+   * - Flat timing, shift and capture
+     - +249.5 ps, +9.4 ps
+     - +221.2 ps, +11.5 ps
+
+Not run in this build: ``make handoff`` and its pin and model checks, the
+timed scan_en simulation on the kept stripe, and the release run from a
+clean clone.
