@@ -232,6 +232,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The pin placer puts a port on the layer's first track pattern. Where the mirrored row's pins lie on the added
+# pattern, 8 nm below it, the router then joined port and tile pin through an M7 jog whose two V6 cuts stood 40 nm
+# apart, against the deck's 45 nm (V6.S.1-2-3, 252 markers at the east bus ports). Such a port moves onto its tile
+# pin's own track, so the wire runs straight on one layer.
+proc track_of_tile_pin {bterm inst port} {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set pin [[$inst findITerm $port] getBBox]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set want [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set have [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [$grid getGridY]
+    set shift [list 0 [expr {$want - $have}]]
+  } else {
+    set want [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set have [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tracks [$grid getGridX]
+    set shift [list [expr {$want - $have}] 0]
+  }
+  if {$want == $have} {
+    return 0
+  }
+  if {$want ni $tracks} {
+    error "[$bterm getName]: its tile pin's centre [um $want] lies on no [$layer getName] track"
+  }
+  lassign $shift dx dy
+  set corners [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] \
+    [expr {[$box yMax] + $dy}]]
+  set status [$bpin getPlacementStatus]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$corners
+  $bpin setPlacementStatus $status
+  return 1
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^tile(\d)_(.*)$} $name -> number port]} {
+    incr moved [track_of_tile_pin $bterm [dict get $tiles $number] $port]
+  } elseif {[regexp {^row(\d)_(bus_(in|out)_.*)$} $name -> row port direction]} {
+    set number [expr {$direction eq "in" ? 4 * $row : 4 * $row + 3}]
+    incr moved [track_of_tile_pin $bterm [dict get $tiles $number] $port]
+  }
+}
+puts "$moved tile interface ports moved onto their tile pins' tracks"
+
 # clock, reset, apb and test pins
 # These go on the west edge of the spine channel, alternating M4 and M6 at two tracks each. The scan outputs go on the
 # east edge in the same way, since every chain ends in the east row-end registers.

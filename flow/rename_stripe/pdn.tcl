@@ -14,8 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 lands on the tiles' M6 straps, and M8 and M9 carry the bump current across the die. In the 52% outline the
 # middle columns' tiles saw 1.83% static drop at their pins, over the stripe's 1.8%, with M8 and M9 straps 1.6 um
 # wide. They are now 1.8 um, so that VDD and VSS stand the 1.0 um apart that wide wires on those layers need. M7 stays
-# at 0.544 um: at 0.8 um it broke the deck's 0.64 um width limit, and the router then stacked V6 cuts 40 nm apart at
-# the east bus pins.
+# at 0.544 um, since at 0.8 um it broke the deck's 0.64 um width limit.
 define_pdn_grid -name stripe -voltage_domains CORE
 add_pdn_stripe -grid stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid stripe -layer M2 -width 0.018 -followpins
