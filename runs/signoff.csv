@@ -1,17 +1,17 @@
 name,figure,value
-rename_stripe,cell_area_um2,2597.19
+rename_stripe,cell_area_um2,2685.05
 rename_stripe,core_area_um2,195226
 rename_stripe,die_area_um2,195882
 rename_stripe,excepted_endpoints,488
 rename_stripe,exceptions,15
-rename_stripe,hold_slack_ns,0.013938
+rename_stripe,hold_slack_ns,0.024921
 rename_stripe,max_delays_ns,1.176
 rename_stripe,period_ns,1.176
-rename_stripe,power_mw,325.153
-rename_stripe,setup_slack_ns,0.113466
+rename_stripe,power_mw,325.348
+rename_stripe,setup_slack_ns,0.122468
 rename_stripe,synth_cells,4781
 rename_stripe,timed_endpoints,45543
-rename_stripe,wire_length_um,137714
+rename_stripe,wire_length_um,136344
 rename_tile,bench_ops_per_cycle,10
 rename_tile,bench_ops_per_cycle_scarce,8.93
 rename_tile,bench_ops_per_cycle_ten_free,10
