@@ -6,8 +6,7 @@ Integration notes
 the interconnect spine. It holds the rename tiles of all eight cores, the
 spine bus stages of both rows, an APB slave for configuration, the reset
 synchronizers, a TAP and the scan clock generator. Both levels are routed
-in the 52% outline. The tile is signed off there, and the stripe passes
-every sign-off check but the DRC deck (the README's open items). The
+in the 52% outline, and both are signed off there. The
 outline, placement, pin, supply grid, bump, clock, timing and IR figures
 below come from the build of the 52% outline and its sign-off runs,
 recorded in the run record Tile and stripe in the 52% outline. The
@@ -93,7 +92,13 @@ writes from the stripe's final DEF. The edges carry these pins:
        ``scan_out`` pins between y 111.87 and 112.54 um
 
 Each ``tile<N>_`` pin lies on the die edge straight out from the tile pin
-that it serves, on the same layer, and alternates between M3 and M5. Along
+that it serves, on the same layer, and alternates between M3 and M5. Each
+bus pin lies at the height of its end tile's bus pin, on the same layer.
+The south row's tiles are mirrored, so its M6 bus pins lie 8 nm below the
+M6 tracks of the north row, on a track pattern that the stripe's DEF
+carries for that row. A router that joins them must use that pattern, or
+it jogs onto them through M7 with V6 cuts closer than the 45 nm that the
+DRC deck allows. Along
 each tile the decoded-op, recovery and release pins lie over the west half
 and the renamed-op pins over the east half. The core's rename-facing
 registers should sit close to these pins, because the budgets below leave
@@ -179,75 +184,75 @@ run record Tile and stripe in the 52% outline).
      - Skew FF (ps)
    * - ``core_clk``, stripe's own
      - 2,152
-     - 410.9
-     - 41.7
-     - 278.0
-     - 26.1
+     - 418.5
+     - 59.1
+     - 283.0
+     - 38.9
    * - ``core_clk``, each tile
      - 7,330 a tile
-     - 389.2 to 404.3
+     - 386.8 to 418.5
      - 18.2
-     - 267.2 to 278.1
+     - 263.4 to 280.3
      - 15.4
    * - ``core_clk``, all
      - 60,792
-     - 383.0 to 429.8
-     - 46.8
-     - 260.6 to 290.7
-     - 30.0
+     - 380.6 to 445.6
+     - 65.0
+     - 256.9 to 302.4
+     - 45.5
    * - ``core_clk``, tile offset
      -
-     - -21.6 to -6.5
+     - -31.6 to -0.1
      -
-     - -10.8 to +0.1
+     - -19.6 to -2.8
      -
    * - ``apb_clk``
      - 83
-     - 405.8
-     - 6.4
-     - 283.4
-     - 7.4
+     - 399.6
+     - 4.2
+     - 274.9
+     - 7.3
    * - ``tck``
      - 47
-     - 202.0
-     - 0.7
-     - 131.8
-     - 0.8
+     - 197.5
+     - 1.0
+     - 127.4
+     - 1.0
    * - ``scan_phase0``, east row ends
      - 1,058
-     - 929.5
-     - 7.0
-     - 527.1
-     - 3.9
+     - 897.5
+     - 8.7
+     - 507.0
+     - 4.0
    * - ``scan_phase0``, tiles 3 and 7
      - 14,660
-     - 929.0
+     - 900.6
      - 18.2
-     - 527.6
+     - 509.7
      - 15.4
    * - ``scan_phase1``, tiles 2 and 6
      - 14,660
-     - 740.6
+     - 717.0
      - 18.5
-     - 429.8
+     - 417.1
      - 15.7
    * - ``scan_phase2``, tiles 1 and 5
      - 14,660
-     - 616.2
-     - 18.2
-     - 369.1
-     - 15.4
+     - 591.4
+     - 18.4
+     - 355.8
+     - 15.6
    * - ``scan_phase3``, west row ends, channel and APB registers
      - 1,177
-     - 891.7
-     - 356.0
-     - 502.3
-     - 165.5
+     - 869.5
+     - 334.5
+     - 497.4
+     - 169.1
    * - ``scan_phase3``, tiles 0 and 4
      - 14,660
-     - 893.2
+     - 868.0
      - 18.2
-     - 502.4
+     - 489.2
      - 15.4
 
 The stripe's own mean counts the same registers as the sign-off's budgets,
@@ -418,7 +423,7 @@ takes, +100 ps on the tile's inputs and +120 ps on its outputs, are derived
 in the plan, section Port budgets. A different port buffer or a wider clock
 window must be traded against them. Flat timing of the whole stripe with
 both levels' sign-off parasitics meets these budgets in every mode at SS
-and FF, with setup +32.0 ps in func at SS and hold +6.8 ps at FF (``make
+and FF, with setup +32.0 ps in func at SS and hold +9.3 ps at FF (``make
 flat-timing``, the run record Tile and stripe in the 52% outline).
 
 Power

@@ -1063,7 +1063,12 @@ The stripe is 12 + 4 x 208.44 + 3 x 5 + 12 = 872.76 um wide and
 against the 198,300 um\ :sup:`2` allowed. Each tile moves by at most 0.2 um
 to put its edge pins on the stripe's tracks, and a row only toward the spine,
 so the routed plain channels are 4.97 to 5.11 um and the spine channel
-9.77 um. Every channel between tiles is within the requirements' 10 um. The
+9.77 um. A mirrored tile cannot have its M4 and M6 pins on the same track
+patterns as an unmirrored one, so the floorplan adds an M6 pattern 8 nm
+below the first over the mirrored row, and the bus ports of that row sit
+on their tile pins' tracks of it. A port on the first pattern made the
+router jog onto it through M7 with two V6 cuts 40 nm apart, against the
+45 nm that the DRC deck requires. Every channel between tiles is within the requirements' 10 um. The
 floorplan check holds every tile within 0.2 um of its planned origin, every
 row to a move toward the spine, every plain channel within 0.4 um of 5 um,
 the spine between 9.6 and 10 um, and every channel to at most 10 um.

@@ -325,13 +325,23 @@ markers. A dash means the stage did not produce the figure.
      - `outline_52`_
    * - stripe-outline-7
      - stripe
-     - routing and stream-out
+     - routing and stream-out; sign-off failed on V6 spacing at the east bus ports
      - 117.7
      - 0
      - 15.7
      - 0
      - 0
      - 2,597 (own cells)
+     - `outline_52`_
+   * - stripe-outline-8
+     - stripe
+     - routing and stream-out; SIGNOFF PASS
+     - 120.6
+     - 0
+     - 24.4
+     - 0
+     - 0
+     - 2,685 (own cells)
      - `outline_52`_
 
 .. _first_synthesis: first_synthesis.rst

@@ -266,7 +266,11 @@ Stripe
    * - 7
      - as 4 with the wider M8 and M9 straps and the test-mode port
        references, M7 back at 0.544 um
-     - func setup +117.7 ps at SS, hold +15.7 ps at FF, kept
+     - func setup +117.7 ps at SS, hold +15.7 ps at FF; in sign-off the DRC
+       deck found V6 cuts 40 nm apart at the east bus ports
+   * - 8
+     - as 7, with the mirrored row's bus ports on their tile pins' tracks
+     - func setup +120.6 ps at SS, hold +24.4 ps at FF, kept
 
 In trial 2 the test-mode hold stage padded the APB-to-synchronizer paths,
 which share their last gate with the core reset, with nine delay cells:
@@ -280,11 +284,22 @@ The step is 115 um, and the trunk has six buffers as before.
 
 Hold buffers by the endpoints they serve (``scripts/hold_buffer_classes.py``
 on the final netlist, with the netlists around the test-mode stage), for the
-kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
+kept stripe (trial 8), for trial 7 and for the 1.0 stripe rebuilt from
+commit ea20cff:
 
 .. code-block:: text
 
-   1.1: 10580 hold buffers of 25942 cells, 772.1 of 2597.2 um2
+   1.1: 10510 hold buffers of 25765 cells, 863.3 of 2685.1 um2
+   row-end bus inputs                      3912 buffers   1056 endpoints    347.2 um2
+   tile north inputs                       1221 buffers   1218 endpoints     77.3 um2
+   tile north outputs                       708 buffers    687 endpoints     44.5 um2
+   row-end bus outputs                     1125 buffers   1023 endpoints     94.3 um2
+   tile-to-tile bus                           0 buffers      0 endpoints      0.0 um2
+   test-mode paths (test_hold stage)       3407 buffers   2223 endpoints    288.5 um2
+   scan hops in the functional mode           4 buffers      4 endpoints      0.2 um2
+   other                                    133 buffers    122 endpoints     11.3 um2
+
+   trial 7: 10580 hold buffers of 25942 cells, 772.1 of 2597.2 um2
    row-end bus inputs                      3459 buffers   1056 endpoints    263.4 um2
    tile north inputs                       1269 buffers   1162 endpoints     74.3 um2
    tile north outputs                       752 buffers    738 endpoints     45.1 um2
@@ -303,16 +318,22 @@ kept stripe and for the 1.0 stripe rebuilt from commit ea20cff:
    scan hops in the functional mode           4 buffers      4 endpoints      0.3 um2
    other                                     69 buffers     47 endpoints      5.2 um2
 
-The row-end bus inputs take 3.3 buffers an endpoint, against 2.9. Their
-input budgets count from the stripe's mean clock arrival, and at FF the
-west row-end registers that they meet sit 14.2 ps before that mean on the
-routed stripe (the flow's extraction), against 19.3 ps in 1.0, so they need
-about 5 ps more hold each. Before repair, at the clock-tree stage, they
-missed hold by up to 68.8 ps with -68.1 ns in all, against 67.0 ps and
--64.8 ns in 1.0. The tile north inputs gain and the north outputs lose
-hold cells because the tiles now sit 6.0 ps early to 3.6 ps late of the
-stripe's mean at FF, where in 1.0 they sat up to 10.2 ps early. The
-test-mode stage's cells are buffers now.
+The row-end bus inputs take 3.7 buffers an endpoint in the kept stripe,
+3.3 in trial 7 and 2.9 in 1.0. Their input budgets count from the stripe's
+mean clock arrival. At FF the earliest clock arrival at the west row-end
+registers that they meet lies 10.3 ps before that mean on the routed stripe
+(the flow's extraction, 264.2 against 274.5 ps), against 14.2 ps in trial 7
+and 19.3 ps in 1.0, so each input needs about 4 ps more hold than in trial 7
+and 9 ps more than in 1.0. Trial 8 placed and built its tree anew after the
+port move, and its west row-end registers came out later. In trial 7,
+before repair at the clock-tree stage, these inputs missed hold by up to
+68.8 ps with -68.1 ns in all, against 67.0 ps and -64.8 ns in 1.0. The tile
+north inputs gain and the north outputs lose hold cells against 1.0 because
+the tiles sat 6.0 ps early to 3.6 ps late of the stripe's mean at FF in
+trial 7 and sit 15.2 to 1.6 ps early in trial 8 (the flow's extraction),
+where in 1.0 they sat up to 10.2 ps early. The row-end bus outputs take
+1,125 buffers, against 1,861 in trial 7, whose east row-end clock was not
+measured. The test-mode stage's cells are buffers now.
 
 Sign-off
 ========
@@ -420,27 +441,88 @@ deck, whose V6 markers stayed with M7 back at 0.544 um:
    ir drop/VDD 1.6903 % (at most 1.8), drop/VSS 1.7343 %; mutants 29 of 30, control 18 of 20
 
 So the V6 cuts at the east bus pins do not come from the M7 straps' width.
-The router reaches those M6 pins from M7 jogs at the die edge, and its own
-rules let cuts 40 nm apart pass where the deck wants 45 nm. This run's
-figures are the stripe's rows of ``runs/signoff.csv``. The fix was not
-found in this build, and the stripe is not signed off. The scan-shift
-configuration on this layout passed: 315.3 mW, IR 1.688% (VDD) and 1.731%
-(VSS).
+Trial 7's flow on that layout scored 117.7 ps of setup and 15.7 ps of hold,
+and its sign-off figures held the stripe's rows of ``runs/signoff.csv``
+until the next run. Its scan-shift configuration passed at 315.3 mW, IR
+1.688% (VDD) and 1.731% (VSS). Flat timing on its parasitics met every mode:
+func setup +32.0 ps at SS and hold +6.8 ps at FF, shift and capture
++221.2 ps and +11.5 ps. The stripe's own ``core_clk`` registers sat at
+410.9 ps at SS and 278.0 ps at FF, and the tiles -21.6 to -6.5 ps and -10.8
+to +0.1 ps from that mean.
+
+Ports on the mirrored row's tracks
+----------------------------------
+
+Every marker lies on one of the east bus ports of row 1, whose tiles are
+mirrored. Each of those nets runs on M6 along its tile pin's track, climbs to
+M7 at the die edge and comes down again onto the port 72 nm higher, so its
+two V6 cuts stand 40 nm apart on one net, which the router's rules allow:
+
+.. code-block:: text
+
+   row1_bus_out_data[426] NEW M7 ( 872720 33544 ) ( * 33616 )
+   row1_bus_out_data[426] NEW M6 ( 872720 33616 ) VIA67
+   row1_bus_out_data[426] NEW M6 ( 872720 33544 ) VIA67
+
+   u_tile7 bus_out_data[426] MX iterm y 33592-33624; port row1_bus_out_data[426] y 33600-33632
+
+The mirrored tiles' M6 pins lie 8 nm below the stripe's first M6 track
+pattern, so the floorplan adds a pattern for them over that row. The pin
+placer puts each port on the first pattern, 8 nm above the tile pin, and
+the router, whose access to a port on the die edge is a short stub, took
+the neighbouring track of the added pattern and jogged onto the port. The
+west ports of the row had the same offset and were reached without a jog.
+The floorplan now moves every tile interface port whose tile pin lies off
+the first pattern onto the pin's own track (528 ports, the M6 bus ports of
+both row ends), and fails if that track is not in the grid. The stripe was
+built again from the floorplan (trial 8) and routed with no jog of two V6
+cuts on one net. Its placement, tree and hold repair came out different
+from trial 7's, as the hold buffer table shows.
+
+The sixth whole run, with ``--record``, on trial 8 at commit ce185e4
+(``-j 12``, beside the scan-shift configuration, the stripe's own checks
+and CI in a clean clone) took 30 min 46 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1767 s
+   PASS  mutants      2 of 2 items passed, 1834 s
+   SIGNOFF PASS rename_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=4781 die_area_um2=1.9588e+05 core_area_um2=1.9523e+05 cell_area_um2=2685.1 wire_length_um=1.3634e+05
+     power_mw=325.35 setup_slack_ns=0.12247 hold_slack_ns=0.024921
+   slack setup/func/SS 0.12247 ns, u_core_reset_sync.data_out$_DFF_P_/QN to u_tile7/rst_n
+   ir drop/VDD 1.6903 % (at most 1.8), drop/VSS 1.7343 %; mutants 29 of 30, control 18 of 20
+
+Its figures are the stripe's rows of ``runs/signoff.csv``. The scan-shift
+configuration on this layout passed at 315.3 mW, IR 1.688% (VDD) and
+1.731% (VSS). The stripe's own checks passed: 12 chains of 5,064 to 5,077
+registers, the scan shift from the pins over 10,170 periods, the reset run
+and SLVT at 1.7% of the stripe's cells.
 
 Flat timing on this run's parasitics and the tile's (``make flat-timing``)
-met every mode at SS and FF: func setup +32.0 ps at SS and hold +6.8 ps at
-FF, shift and capture +221.2 ps and +11.5 ps. ``make clock-figures`` on the
-same parasitics put the stripe's own ``core_clk`` registers at 410.9 ps at
-SS and 278.0 ps at FF, and the tiles -21.6 to -6.5 ps and -10.8 to +0.1 ps
-from that mean.
+met every mode at SS and FF:
+
+.. code-block:: text
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS (ps)
+   capture  ff          480.1        0.0      11.5       0.0
+   capture  ss          267.5        0.0      25.1       0.0
+   func     ff          250.6        0.0       9.3       0.0
+   func     ss           32.0        0.0      25.1       0.0
+   shift    ff          480.1        0.0      11.5       0.0
+   shift    ss          267.5        0.0      25.1       0.0
+
+``make clock-figures`` on the same parasitics puts the stripe's own
+``core_clk`` registers at 418.5 ps at SS and 283.0 ps at FF, and the tiles
+-31.6 to -0.1 ps and -19.6 to -2.8 ps from that mean, inside the window of
+-55 to +45 ps. The middle columns sit earliest, as in trial 7.
 
 The timed scan_en simulation under the tester rule (``make
-scan-en-sim-stripe``) ran on the flow's extraction of the final tile and of
-stripe trial 4, and passed at SS (7,331 s) and FF (6,604 s): 5,111 periods
-from the capture on equal to the zero-delay run on all 12 chains, every
-register's capture unloaded. The kept stripe differs from trial 4 in its
-grid, routing and last hold repair, and the simulation was not repeated on
-it.
+scan-en-sim-stripe``) ran before on the flow's extraction of the final tile
+and of stripe trial 4, and passed at SS (7,331 s) and FF (6,604 s): 5,111
+periods from the capture on equal to the zero-delay run on all 12 chains,
+every register's capture unloaded. On the kept stripe it runs in the
+release run (the run record Release 1.1).
 
 Release 1.0 against 1.1
 =======================
@@ -506,44 +588,44 @@ flow's final reports.
      - 872.76 x 224.44 um, 195,882 um2
    * - Own cells routed, of them port buffers and hold cells
      - 24,280, 7,384, 9,127
-     - 25,942, 7,239, 10,580
+     - 25,765, 7,157, 10,510
    * - Own cell area in sign-off
      - 2,496 um2
-     - 2,597 um2
+     - 2,685 um2
    * - Setup WNS at SS, hold at FF (tiles by their views)
      - +48.1 ps, +18.2 ps
-     - +113.5 ps, +13.9 ps
+     - +122.5 ps, +24.9 ps
    * - SLVT share of own cells
      - 1.7%
-     - 1.4%
+     - 1.7%
    * - Hold buffers at the row-end bus inputs
      - 3,075 (2.9 an endpoint)
-     - 3,459 (3.3 an endpoint)
+     - 3,912 (3.7 an endpoint)
    * - Clock, own registers' mean at SS and FF
      - 412.6 and 272.6 ps
-     - 410.9 and 278.0 ps
+     - 418.5 and 283.0 ps
    * - Tile offsets from that mean, SS and FF
      - -22.9 to -2.9, -10.0 to +2.4 ps
-     - -21.6 to -6.5, -10.8 to +0.1 ps
+     - -31.6 to -0.1, -19.6 to -2.8 ps
    * - Power, func and shift
      - 327.97 mW, 317.5 mW
-     - 325.15 mW, 315.3 mW
+     - 325.35 mW, 315.3 mW
    * - IR, func and shift (worse rail)
      - 1.671%, 1.67%
      - 1.734%, 1.731%
    * - Wire length
      - 130,683 um
-     - 137,710 um
+     - 136,344 um
    * - DRC
      - pass
-     - fail, 252 V6 spacing markers at the east bus pins
+     - pass
    * - Flat timing, func setup at SS and hold at FF
      - +35.3 ps, +6.8 ps
-     - +32.0 ps, +6.8 ps
+     - +32.0 ps, +9.3 ps
    * - Flat timing, shift and capture
      - +249.5 ps, +9.4 ps
-     - +221.2 ps, +11.5 ps
+     - +267.5 ps, +11.5 ps
 
-Not run in this build: ``make handoff`` and its pin and model checks, the
-timed scan_en simulation on the kept stripe, and the release run from a
-clean clone.
+``make handoff`` with its pin and model checks and the timed scan_en
+simulation of the kept stripe ran in the release run (the run record
+Release 1.1).
