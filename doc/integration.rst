@@ -6,13 +6,14 @@ Integration notes
 the interconnect spine. It holds the rename tiles of all eight cores, the
 spine bus stages of both rows, an APB slave for configuration, the reset
 synchronizers, a TAP and the scan clock generator. Both levels are routed
-in the 52% outline, and both are signed off there. The
-outline, placement, pin, supply grid, bump, clock, timing and IR figures
-below come from the build of the 52% outline and its sign-off runs,
-recorded in the run record Tile and stripe in the 52% outline. The
-hand-off views, their model check and the scan figures that name the run
-record Closure build are those of the first outline. The abstract delivered
-with the block is the reference for every shape.
+in the 52% outline, and both are signed off there under the release bars
+(release 1.1). The outline, placement, pin, supply grid, bump, clock,
+timing and IR figures below come from the build of the 52% outline and its
+sign-off runs, recorded in the run record Tile and stripe in the 52%
+outline. The hand-off views, their model check and the timed scan
+simulation come from the release run of that layout (the run record
+Release 1.1). The abstract delivered with the block is the reference for
+every shape.
 
 Outline and placement
 =====================
@@ -789,9 +790,9 @@ the eastern columns shift once more while the western ones capture. The
 captured data are then wrong on good parts, and static timing does not see
 it, because it holds ``scan_en`` constant in each mode. A timed simulation
 of the final routed stripe and tiles gives the zero-delay unload of every
-chain under the rule at SS and at FF (the run record Release 1.0), and a
-run with the rule broken gave 11,983 wrong bits (the run record Stripe
-scan_en timed simulation).
+chain under the rule at SS and at FF (the run record Release 1.1), and a
+run with the rule broken, on an earlier netlist of the first outline, gave
+11,983 wrong bits (the run record Stripe scan_en timed simulation).
 
 Paths the chiplet adds
 ----------------------
@@ -814,8 +815,8 @@ manifest. The Liberty models are written from the sign-off parasitics and
 from constraints without a driving cell on the inputs, because the model
 would count it into every arc from a clock port. Every functional port's
 setup and hold slack from the stripe's model lies within 1% of the period
-(11.8 ps) of flat timing on the same parasitics at SS and FF, 9.3 ps at
-worst, on a release input at SS (``make handoff-model-check``).
+(11.8 ps) of flat timing on the same parasitics at SS and FF, 8.7 ps at
+worst, on a decoded-op input at SS (``make handoff-model-check``).
 
 .. list-table::
    :header-rows: 1

@@ -343,6 +343,18 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 2,685 (own cells)
      - `outline_52`_
+   * - release-c830842
+     - both
+     - clean rebuild equal to the recorded build; sign-off under the release
+       bars: SIGNOFF PASS at both levels, timed scan simulation, flat
+       timing, hand-off
+     - 12.5 (tile), 120.6 (stripe)
+     - 0
+     - 12.0 (tile), 24.4 (stripe)
+     - 0
+     - 0
+     - 11,060 (tile), 2,685 (stripe)
+     - `release_1_1`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -359,6 +371,7 @@ markers. A dash means the stage did not produce the figure.
 .. _release_1_0: release_1_0.rst
 .. _tile_utilization: tile_utilization.rst
 .. _outline_52: outline_52.rst
+.. _release_1_1: release_1_1.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_, `tile_mutants`_ and `stripe_mutant_tests`_, and
