@@ -790,9 +790,8 @@ the eastern columns shift once more while the western ones capture. The
 captured data are then wrong on good parts, and static timing does not see
 it, because it holds ``scan_en`` constant in each mode. A timed simulation
 of the final routed stripe and tiles gives the zero-delay unload of every
-chain under the rule at SS and at FF (the run record Release 1.1), and a
-run with the rule broken, on an earlier netlist of the first outline, gave
-11,983 wrong bits (the run record Stripe scan_en timed simulation).
+chain under the rule at SS and at FF, and a run at SS with the rule broken
+gives 12,393 wrong bits (the run record Release 1.1).
 
 Paths the chiplet adds
 ----------------------

@@ -114,7 +114,14 @@ databases (``SCAN_EN_PARASITICS=extracted``):
    SCAN_EN PASS 12 chains, 5111 periods from the capture on equal to build/checks/stripe/scan_en/zero.txt, unloaded end to end
    PASS  scan_en under the tester rule: timed runs at ss ff equal to zero delay
 
-The run with the tester rule broken was not repeated on these netlists.
+After the release run, the test case ``stripe_scan_en_together`` repeated
+the simulation at SS on the same netlists with the tester rule broken
+(``scan_en`` changes with ``scan_in`` and ``tck`` never stops), in the
+release clone. It failed, as it must, after 4,727 s:
+
+.. code-block:: text
+
+   case stripe_scan_en_together: expected failure seen: ERROR: tb/scan/rename_stripe_scan_en_tb.sv:298: SCAN_EN FAIL 12393 mismatches, 0 unknown bits, 0 clock errors, 0 unload bits out of place (4727 s)
 
 Flat timing on the sign-off parasitics met every mode at SS and FF:
 

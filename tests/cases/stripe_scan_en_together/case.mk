@@ -2,7 +2,7 @@
 # scan_en changes with scan_in and tck never stops), on the flow's own
 # extraction of the final databases, written into the case's folder. The bad
 # input is the tester's sequence, which the testbench makes from the
-# variable; the case writes a note of it. About three and a half hours.
+# variable; the case writes a note of it. About 80 minutes.
 CASE_CHECK_stripe_scan_en_together = scan-en-sim-stripe
 CASE_NEEDS_stripe_scan_en_together = $(STRIPE_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(TILE_BUILD)/final.odb \
 	$(STRIPE_BUILD)/final.odb $(call scan_en_tile_view,ss)
@@ -12,4 +12,4 @@ CASE_KEEP_stripe_scan_en_together = $(TILE_BUILD)/final.odb $(STRIPE_BUILD)/fina
 CASE_VARS_stripe_scan_en_together = SCAN_EN_TESTER=together SCAN_EN_CORNERS=ss SCAN_EN_PARASITICS=extracted
 CASE_EXPECT_stripe_scan_en_together = SCAN_EN FAIL [1-9][0-9]* mismatches
 CASE_GROUP_stripe_scan_en_together = long
-CASE_TIME_stripe_scan_en_together = 3.5 h (about 12,500 s recorded for the timed run)
+CASE_TIME_stripe_scan_en_together = 79 min (4,727 s recorded for the timed run)
