@@ -476,6 +476,10 @@ its tag. The consumer must release:
   every op of a group delivered with ``ren_squash`` high and every op after a
   mispredicted branch in its own group
 
+The tags of the ops that a mispredict squashes may be released from the
+transfer that takes the mispredict on, and those of a group delivered with
+``ren_squash`` high from the transfer that takes the group on, never earlier.
+
 A release of tag 0 is ignored, and so is a release of a tag at or above
 ``NUM_PREGS``.
 
@@ -655,8 +659,11 @@ Requests that meet
    * - An APB access during an APB reset
      - ``apb_pready`` is low, so the access waits. It completes, with the
        default register values, in the first access-phase cycle after the
-       release. An access in progress when the reset is asserted does not
-       complete, and the register is at its default afterwards.
+       release. An access that the master holds through the reset, as APB3
+       requires, completes after the release like any access that waits,
+       and a held write takes effect then. An access in progress when the
+       reset is asserted that the master drops does not complete, and the
+       register is at its default afterwards.
    * - An APB access during a core, bus or TAP reset
      - Completes with zero wait states as usual. A write to ``ELIM_EN`` or
        ``ZERO_EN`` during a core reset reaches the tiles from cycle u+4.

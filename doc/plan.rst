@@ -188,7 +188,8 @@ old:
 
    * - Root
      - Allowance
-   * - zero, an active zero idiom, or an entry register mapped to tag 0
+   * - zero, an active zero idiom, or an entry register mapped to tag 0,
+       whether by the alias table or by the previous committed group
      - no limit
    * - an allocating op of the group
      - 2
@@ -198,8 +199,8 @@ old:
        no move of that group was eliminated onto op j, otherwise 0
    * - an entry register read from the alias table, tag T not 0
      - 2 when T's count as read in R is at most 1 and no move was eliminated
-       onto T at the commit edge on which the group entered A or at the
-       commit edge before it, otherwise 0
+       onto T at edge x, at which the group entered A, or at edge x-1,
+       otherwise 0
 
 A move is eliminated when ``cfg_elim_en``, as captured with the group, is set
 and its rank is below its root's allowance. It then takes the root tag as its
@@ -247,7 +248,8 @@ entry k. At every edge the list is rebuilt in three parts:
    remaining entries up to 20.
 
 A released tag that does not fit is registered in the free vector at that
-edge, joins the picker's view one edge later and can be picked from then on.
+edge e, joins the picker's view at edge e+1 and can enter the list at edge
+e+2 at the earliest.
 A released tag that fits never enters the free vector. A tag released at
 edge e is therefore in the list from e when there is room, and a group that
 commits at edge e+1 can allocate it. When there is no room the list is full
