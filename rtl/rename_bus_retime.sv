@@ -13,14 +13,19 @@ module rename_bus_retime
 );
 
   logic load_clk;
+  logic valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bus_out_valid <= 1'b0;
+      valid <= 1'b0;
     end else begin
-      bus_out_valid <= bus_in_valid;
+      valid <= bus_in_valid;
     end
   end
+
+  // low in the cycle in which the synchronized reset goes low, as at the
+  // tiles' bus stages
+  assign bus_out_valid = rst_n & valid;
 
   // data and control load only with a valid word
   rename_clock_gate u_load_gate (

@@ -965,7 +965,9 @@ module rename_stripe_tb;
 
   function automatic void bus_cycle(int row);
     if (bus_out_valid[row]) begin
-      if (!rows[row].out_valid())
+      if (!bus_reset_n_now)
+        report_error($sformatf("row %0d edge %0d: bus_out_valid high while the bus reset is in effect", row, edge_number));
+      else if (!rows[row].out_valid())
         report_error($sformatf("row %0d edge %0d: bus word where none was expected", row, edge_number));
       else if (bus_out_data[row] !== rows[row].out_data() || bus_out_ctrl[row] !== rows[row].out_ctrl())
         report_error($sformatf("row %0d edge %0d: bus word ctrl %h data %h..., expected ctrl %h data %h...", row, edge_number, bus_out_ctrl[row],
@@ -973,7 +975,7 @@ module rename_stripe_tb;
       else
         words_received[row]++;
     end else if (rows[row].out_valid()) begin
-      // the east register may be gated while the synchronized reset is low
+      // the east register is gated while the synchronized reset is low
       if (bus_reset_n_now)
         report_error($sformatf("row %0d edge %0d: bus word ctrl %h lost", row, edge_number, rows[row].out_ctrl()));
       else
