@@ -381,6 +381,12 @@ module rename_free_list
   bit reset_seen = 1'b0;
   always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
 
+  // The checks read the values sampled before each edge, as the properties
+  // do: a disable condition would read rst_n and the registers after the
+  // edge has updated them.
+  logic checks_on;
+  assign checks_on = rst_n === 1'b1 && reset_seen;
+
   logic [NUM_PREGS-1:0] freed;
   logic [NUM_PREGS-1:0] listed;
   logic [NUM_PREGS-1:0] fitted;
@@ -407,21 +413,21 @@ module rename_free_list
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $countones(freed) <= WIDTH);
+  assert property (@(posedge clk) checks_on && commit |-> alloc_count <= 4'(WIDTH) && 5'(alloc_count) <= list_count);
+  assert property (@(posedge clk) checks_on |-> (freed & (free_q | freed_q | join_q)) == '0 && !freed[0]);
+  assert property (@(posedge clk) checks_on |-> $countones(freed) <= WIDTH);
 
   // the list against the rest of the free tags
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) released_count <= 4'(WIDTH) && $countones(freed) == 32'(released_count));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start_q |-> released_count == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) distinct && filled_q == LIST_ENTRIES'((1 << count_q) - 1));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (listed & (view | freed_q | join_q | freed)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (freed_next & ~freed) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) freed_next != '0 |-> count_next == 5'(LIST_ENTRIES));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) fitted != '0 |=> (listed & $past(fitted)) == $past(fitted));
+  assert property (@(posedge clk) checks_on |-> released_count <= 4'(WIDTH) && $countones(freed) == 32'(released_count));
+  assert property (@(posedge clk) checks_on && start_q |-> released_count == '0);
+  assert property (@(posedge clk) checks_on |-> distinct && filled_q == LIST_ENTRIES'((1 << count_q) - 1));
+  assert property (@(posedge clk) checks_on |-> (listed & (view | freed_q | join_q | freed)) == '0);
+  assert property (@(posedge clk) checks_on |-> (freed_next & ~freed) == '0);
+  assert property (@(posedge clk) checks_on && freed_next != '0 |-> count_next == 5'(LIST_ENTRIES));
+  assert property (@(posedge clk) checks_on && fitted != '0 |=> (listed & $past(fitted)) == $past(fitted));
 
   for (genvar s = 0; s < NUM_SEGMENTS; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));
+    assert property (@(posedge clk) checks_on |-> 32'(rank[s]) == $countones(view[SEGMENT_TAGS*(s+1)-1:0]));
   end
 `endif
 

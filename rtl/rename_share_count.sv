@@ -202,6 +202,12 @@ module rename_share_count
   bit reset_seen = 1'b0;
   always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
 
+  // The checks read the values sampled before each edge, as the properties
+  // do: a disable condition would read rst_n and the registers after the
+  // edge has updated them.
+  logic checks_on;
+  assign checks_on = rst_n === 1'b1 && reset_seen;
+
   logic [NUM_PREGS-1:0] allocated;
   logic [3:0] group_lanes [NUM_PREGS];
   logic [NUM_PREGS-1:0] freed;
@@ -238,9 +244,9 @@ module rename_share_count
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) lane_frees == lane_check);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) listed == freed && 32'(released_count) == $countones(freed));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ordered);
+  assert property (@(posedge clk) checks_on |-> lane_frees == lane_check);
+  assert property (@(posedge clk) checks_on |-> listed == freed && 32'(released_count) == $countones(freed));
+  assert property (@(posedge clk) checks_on |-> ordered);
 
   always_comb begin
     for (int t = 0; t < NUM_PREGS; t++) begin
@@ -254,8 +260,8 @@ module rename_share_count
   end
 
   for (genvar t = 1; t < NUM_PREGS; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 4'(count_q[t]) + group_lanes[t] <= 4'd3);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) allocated[t] |-> count_q[t] == '0);
+    assert property (@(posedge clk) checks_on |-> 4'(count_q[t]) + group_lanes[t] <= 4'd3);
+    assert property (@(posedge clk) checks_on && allocated[t] |-> count_q[t] == '0);
   end
 `endif
 

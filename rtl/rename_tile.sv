@@ -413,6 +413,13 @@ module rename_tile
   bit reset_seen = 1'b0;
   always @(posedge clk) if (rst_n == 1'b0) reset_seen <= 1'b1;
 
+  // The checks read the values sampled before each edge, as the properties
+  // do: a disable condition would read rst_n and the registers after the
+  // edge has updated them. The first cycle after reset, with the start flag
+  // set, is left out, since the list is empty in it by design.
+  logic checks_on;
+  assign checks_on = rst_n === 1'b1 && reset_seen && !u_free_list.start_q;
+
   // A tag is free while its count is 0 and no committed group has taken it.
   // Every free tag is in exactly one of the list, the picker's view and
   // freed_q, and at least ten free tags mean at least ten list entries.
@@ -437,8 +444,8 @@ module rename_tile
     overlap = (listed & viewed) | (listed & waiting) | (viewed & waiting);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || u_free_list.start_q) overlap == '0 && free_tags == (listed | viewed | waiting));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || u_free_list.start_q) $countones(free_tags) >= WIDTH |-> list_count >= 5'(WIDTH));
+  assert property (@(posedge clk) checks_on |-> overlap == '0 && free_tags == (listed | viewed | waiting));
+  assert property (@(posedge clk) checks_on && $countones(free_tags) >= WIDTH |-> list_count >= 5'(WIDTH));
 `endif
 
 endmodule

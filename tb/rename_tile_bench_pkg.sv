@@ -1676,12 +1676,14 @@ package rename_tile_bench_pkg;
         fail($sformatf("bench: the window fell to %0d free tags, fewer than a full list and the release pipeline",
                        lowest_free));
 
-      // back-to-back restores
+      // back-to-back restores, the peak of the power analysis
       workload_phase = 0;
       sink.mispredict_percent = 35;
       sink.resolve_delay = 1;
       chain_mispredicts = 1'b1;
+      $display("FIGURE peak_from_ns %0.3f", $realtime);
       run_cycles(300);
+      $display("FIGURE peak_to_ns %0.3f", $realtime);
       chain_mispredicts = 1'b0;
       sink.mispredict_percent = 0;
       sink.resolve_delay = 0;
