@@ -95,7 +95,9 @@ check-cases:
 # with the kit's cell models for the RTL's own cell instances. The sign-off's
 # bench check runs it otherwise, and it has no make target of its own.
 # BENCH_REPLACE names files that stand in for the source or bench file of the
-# same name, such as a broken copy. The verdict is the bench's own line.
+# same name, such as a broken copy. The run passes on the bench's own
+# BENCH PASS line, with no assertion of the RTL reported failed and the
+# simulator's exit status 0.
 BENCH_LEVEL ?= $(TILE)
 BENCH_ARGS ?= +test=workload
 BENCH_REPLACE ?=
@@ -106,6 +108,12 @@ bench-sim:
 	python3 $(CASES_DIR)/lib/bench_files.py designs/$(BENCH_LEVEL).json --replace $(BENCH_REPLACE) \
 	  --models $(CHECK_CELL_MODELS) --out $(BENCH_RUN)
 	$(call CHECK_BENCH_SIM,$(BENCH_RUN)/files.f,$$(cat $(BENCH_RUN)/top),$$(cat $(BENCH_RUN)/timescale),$(BENCH_ARGS),$(BENCH_RUN)/sim.log); \
-	  echo "info  simulator exit status $$?, $$(grep -c '$(SIM_ASSERTION_FAILED)' $(BENCH_RUN)/sim.log) assertion reports of the RTL"
+	  echo "$$? $$(grep -c '$(SIM_ASSERTION_FAILED)' $(BENCH_RUN)/sim.log)" > $(BENCH_RUN)/status
+	@read status reports < $(BENCH_RUN)/status; echo "info  simulator exit status $$status, $$reports assertion reports of the RTL"
 	@grep -v 'warning' $(BENCH_RUN)/sim.log | tail -15
+	@read status reports < $(BENCH_RUN)/status; test "$$reports" = 0 \
+	  || { echo "FAIL  $$reports assertions of the RTL reported failed in $(BENCH_RUN)/sim.log, at" \
+	    $$(grep '$(SIM_ASSERTION_FAILED)' $(BENCH_RUN)/sim.log | grep -o '[A-Za-z0-9_]*\.sv:[0-9]*' | sort | uniq -c \
+	      | awk '{ printf "%s%s (%d)", sep, $$2, $$1; sep = ", " }'); exit 1; }
 	@grep -q '^BENCH PASS' $(BENCH_RUN)/sim.log || { echo "FAIL  no BENCH PASS in $(BENCH_RUN)/sim.log"; exit 1; }
+	@read status reports < $(BENCH_RUN)/status; test "$$status" = 0 || { echo "FAIL  simulator exit status $$status"; exit 1; }
