@@ -156,3 +156,12 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# the activity of the workload's back-to-back restore phase, the peak
+# functional power that the specification defines: ten-op groups with five
+# eliminated moves and a zero idiom each, and chained mispredicts; the
+# stripe counts each tile at this power
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
