@@ -51,7 +51,7 @@ endef
 
 # Runs a layout script of the flow.
 define layout_step
-	@mkdir -p $(TILE_BUILD)/logs
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 	$(PNR_RUN) $(TILE_FLOW)/$(1).tcl > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 endef
 

@@ -31,7 +31,7 @@ define stripe_stamp
 endef
 
 define stripe_step
-	@mkdir -p $(STRIPE_BUILD)/logs
+	@mkdir -p $(STRIPE_BUILD)/logs $(STRIPE_BUILD)/reports
 	$(STRIPE_ENV) $(PNR_RUN) $(STRIPE_FLOW)/$(1).tcl > $(STRIPE_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(STRIPE_BUILD)/logs/$(2).log; exit 1; }
 endef
