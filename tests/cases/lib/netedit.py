@@ -71,23 +71,50 @@ def pin_net(text, name, pin):
     return dict(pins_of(text, name)[1])[pin]
 
 
-def port_register(path, top, port):
-    """The register that drives an output port through buffers and inverters."""
+def port_register(path, top, port, through=None):
+    """The register that drives an output port through buffers and inverters.
+    With THROUGH, a regular expression, the search also passes the inputs of
+    any gate, nearest first, and takes the first register whose name
+    matches it, for an output gated by a reset."""
     netlist = read_verilog(path, top)
     _, drivers = build_loads(netlist)
-    net = netlist.net(port)
-    for _ in range(32):
-        if net not in drivers:
-            sys.exit(f'derive: nothing drives {net} behind {port}')
-        name, _ = drivers[net]
-        master, pins = netlist.cells[name]
-        if BUFFER.match(master) or INVERTER.match(master):
-            net = netlist.net(pins['A'])
-            continue
-        if re.match(r'^(DFF|SDF|ASYNC_DFF)', master):
-            return name, master
-        sys.exit(f'derive: {port} is driven by {name} ({master}), not by a register through buffers')
-    sys.exit(f'derive: no register behind {port}')
+    if through is None:
+        net = netlist.net(port)
+        for _ in range(32):
+            if net not in drivers:
+                sys.exit(f'derive: nothing drives {net} behind {port}')
+            name, _ = drivers[net]
+            master, pins = netlist.cells[name]
+            if BUFFER.match(master) or INVERTER.match(master):
+                net = netlist.net(pins['A'])
+                continue
+            if re.match(r'^(DFF|SDF|ASYNC_DFF)', master):
+                return name, master
+            sys.exit(f'derive: {port} is driven by {name} ({master}), not by a register through buffers')
+        sys.exit(f'derive: no register behind {port}')
+    pattern = re.compile(through)
+    level = [netlist.net(port)]
+    seen = set(level)
+    for _ in range(8):
+        following = []
+        for net in level:
+            if net not in drivers:
+                continue
+            name, output = drivers[net]
+            master, pins = netlist.cells[name]
+            if re.match(r'^(DFF|SDF|ASYNC_DFF)', master):
+                if pattern.search(name):
+                    return name, master
+                continue
+            for pin, source in pins.items():
+                if source is None:
+                    continue
+                source = netlist.net(source)
+                if pin != output and source not in seen:
+                    seen.add(source)
+                    following.append(source)
+        level = following
+    sys.exit(f'derive: no register matching {through} within 8 gates of {port}')
 
 
 def _order(command, folder):
