@@ -242,19 +242,38 @@ clean-tile:
 
 -include flow/rename_stripe.mk
 
-# continuous integration: function and the lock at both levels, the tile's
-# flow through placement with its floorplan check, the equivalence proof of
-# the stitched netlist, the stripe's floorplan check, and the early
-# constraint check of both levels
+# continuous integration: function, coverage, mutants and the lock at both
+# levels, the tile's flow through placement with its floorplan check, the
+# equivalence proof of the stitched netlist, the stripe's floorplan check,
+# and the early constraint check of both levels. The two levels' function
+# checks and the layout part run side by side, at 4 cores for each sign-off
+# call and the pinned threads for the layout.
 SIGNOFF ?= signoff
 CI_OUT := build/ci
-.PHONY: ci ci-function ci-early ci-stripe
+CI_JOBS ?= 4
+.PHONY: ci ci-all ci-function ci-function-tile ci-function-stripe ci-layout ci-early ci-stripe
 
-ci: ci-function ci-flow eq-tile ci-stripe ci-early
+ci:
+	$(MAKE) -j3 ci-all
 
-ci-function:
-	$(SIGNOFF) run signoff/rename_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
-	$(SIGNOFF) run signoff/rename_stripe.toml --only lock,design,bench --out $(CI_OUT)/stripe_function
+ci-all: ci-function-tile ci-function-stripe ci-layout
+
+ci-function: ci-function-tile ci-function-stripe
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/rename_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	  --out $(CI_OUT)/tile_function
+
+ci-function-stripe:
+	$(SIGNOFF) run signoff/rename_stripe.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	  --out $(CI_OUT)/stripe_function
+
+# one after the other, since they share the tile's build
+ci-layout:
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 eq-tile
+	$(MAKE) -j1 ci-stripe
+	$(MAKE) -j1 ci-early
 
 # The stripe's chains are stitched at placement, and its constraints bound
 # chain hops that the synthesized netlist does not have yet.
