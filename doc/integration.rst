@@ -6,14 +6,15 @@ Integration notes
 the interconnect spine. It holds the rename tiles of all eight cores, the
 spine bus stages of both rows, an APB slave for configuration, the reset
 synchronizers, a TAP and the scan clock generator. Both levels are routed
-in the 52% outline, and both are signed off there under the release bars
-(release 1.1). The outline, placement, pin, supply grid, bump, clock,
-timing and IR figures below come from the build of the 52% outline and its
-sign-off runs, recorded in the run record Tile and stripe in the 52%
-outline. The hand-off views, their model check and the timed scan
-simulation come from the release run of that layout (the run record
-Release 1.1). The abstract delivered with the block is the reference for
-every shape.
+in the 52% outline. The outline, placement, pin, supply grid and bump
+figures below come from the build of the 52% outline (the run record Tile
+and stripe in the 52% outline). The clock, timing and IR figures, the
+hand-off views, their model check and the timed scan simulation come from
+the build of commit ee156e4, in which the stripe was laid out again for the
+gated row-end valid, and from its whole sign-off runs with record (the run
+record Row-end valid, sampled assertions and the peak power). That build
+gives SIGNOFF PASS at both levels; it has had no release run. The abstract
+delivered with the block is the reference for every shape.
 
 Outline and placement
 =====================
@@ -170,9 +171,9 @@ the mean of the stripe's own registers on that clock. The stripe's tree must
 hold every tile within -55 to +45 ps of that mean (the plan, section Port
 budgets).
 
-The figures are those of the routed stripe of the 52% outline, measured
+The figures are those of the routed stripe of commit ee156e4, measured
 flat by ``make clock-figures`` with both levels' sign-off parasitics (the
-run record Tile and stripe in the 52% outline).
+run record Row-end valid, sampled assertions and the peak power).
 
 .. list-table::
    :header-rows: 1
@@ -185,83 +186,83 @@ run record Tile and stripe in the 52% outline).
      - Skew FF (ps)
    * - ``core_clk``, stripe's own
      - 2,152
-     - 418.5
-     - 59.1
-     - 283.0
-     - 38.9
+     - 412.7
+     - 53.5
+     - 280.6
+     - 44.1
    * - ``core_clk``, each tile
      - 7,330 a tile
-     - 386.8 to 418.5
+     - 386.1 to 425.3
      - 18.2
-     - 263.4 to 280.3
+     - 265.1 to 291.0
      - 15.4
    * - ``core_clk``, all
      - 60,792
-     - 380.6 to 445.6
-     - 65.0
-     - 256.9 to 302.4
-     - 45.5
+     - 379.8 to 440.0
+     - 60.2
+     - 258.6 to 306.8
+     - 48.3
    * - ``core_clk``, tile offset
      -
-     - -31.6 to -0.1
+     - -26.6 to +12.6
      -
-     - -19.6 to -2.8
+     - -15.5 to +10.4
      -
    * - ``apb_clk``
      - 83
-     - 399.6
-     - 4.2
-     - 274.9
-     - 7.3
+     - 415.2
+     - 5.2
+     - 287.4
+     - 8.5
    * - ``tck``
      - 47
-     - 197.5
-     - 1.0
-     - 127.4
-     - 1.0
+     - 203.1
+     - 0.4
+     - 129.4
+     - 0.4
    * - ``scan_phase0``, east row ends
      - 1,058
-     - 897.5
-     - 8.7
-     - 507.0
-     - 4.0
+     - 870.5
+     - 7.3
+     - 499.1
+     - 9.5
    * - ``scan_phase0``, tiles 3 and 7
      - 14,660
-     - 900.6
-     - 18.2
-     - 509.7
-     - 15.4
+     - 872.3
+     - 18.4
+     - 500.0
+     - 15.6
    * - ``scan_phase1``, tiles 2 and 6
      - 14,660
-     - 717.0
-     - 18.5
-     - 417.1
-     - 15.7
+     - 761.7
+     - 18.4
+     - 436.6
+     - 15.6
    * - ``scan_phase2``, tiles 1 and 5
      - 14,660
-     - 591.4
-     - 18.4
-     - 355.8
-     - 15.6
+     - 592.8
+     - 18.2
+     - 354.8
+     - 15.4
    * - ``scan_phase3``, west row ends, channel and APB registers
      - 1,177
-     - 869.5
-     - 334.5
-     - 497.4
-     - 169.1
+     - 882.1
+     - 308.7
+     - 499.6
+     - 157.1
    * - ``scan_phase3``, tiles 0 and 4
      - 14,660
-     - 868.0
-     - 18.2
-     - 489.2
-     - 15.4
+     - 892.5
+     - 18.6
+     - 505.0
+     - 15.7
 
 The stripe's own mean counts the same registers as the sign-off's budgets,
 without the tiles. A phase's insertion counts from the edge at the ``tck``
 pin that makes it, so it includes the divider. The twelve lockup latches of
 each tile and the registers of the phase divider are not counted. The spread
 of phase 3 over the stripe's own registers is that of the APB registers,
-whose clock mux of their own delivers the phase about 330 ps before the
+whose clock mux of their own delivers the phase about 300 ps before the
 channel and row-end registers at SS, within the 500 ps that the sign-off
 allows a test clock's port registers. The scan hops from the APB registers
 pass a lockup latch on the APB clock, and the test-mode hold stage pads the
@@ -424,8 +425,9 @@ takes, +100 ps on the tile's inputs and +120 ps on its outputs, are derived
 in the plan, section Port budgets. A different port buffer or a wider clock
 window must be traded against them. Flat timing of the whole stripe with
 both levels' sign-off parasitics meets these budgets in every mode at SS
-and FF, with setup +32.0 ps in func at SS and hold +9.3 ps at FF (``make
-flat-timing``, the run record Tile and stripe in the 52% outline).
+and FF, with setup +32.0 ps in func at SS and hold +11.5 ps at FF (``make
+flat-timing``, the run record Row-end valid, sampled assertions and the
+peak power).
 
 Power
 =====
@@ -511,39 +513,41 @@ bump drop are the chiplet's.
      - At 1.25 x peak (%)
      - Limit (%)
    * - func, VDD
-     - 0.336
-     - 1.690
-     - 2.026
-     - 2.53
+     - 0.318
+     - 1.130
+     - 1.448
+     - 1.81
      - 3
    * - func, VSS
-     - 0.330
-     - 1.734
-     - 2.064
-     - 2.58
+     - 0.314
+     - 1.159
+     - 1.473
+     - 1.84
      - 3
    * - shift, VDD
      - 0.041
-     - 1.688
-     - 1.729
-     - 2.16
+     - 1.127
+     - 1.168
+     - 1.46
      - 3
    * - shift, VSS
      - 0.039
-     - 1.731
-     - 1.770
-     - 2.21
+     - 1.156
+     - 1.195
+     - 1.49
      - 3
 
-The functional figures come from the tile's whole sign-off run, at the
-workload's 39.27 mW a tile, and the stripe's, at 325.2 mW in all, both in
-the 52% outline. The scan-shift figures come from the scan-shift power
+The functional figures come from the tile's whole sign-off run, at 26.23 mW
+a tile over the workload's back-to-back restore window (300 cycles of
+ten-op groups with five eliminated moves and a zero idiom each, and chained
+mispredicts, the peak that the requirements define), and the stripe's, at
+220.8 mW in all. The scan-shift figures come from the scan-shift power
 configuration of each level, run on the same layouts with the power and IR
 checks alone. There the tile draws 5.68 mW with every flop toggling on about
-half of the cycles, and the stripe 315.3 mW with a 50% toggle stream in
-every chain while each tile still counts at its functional 39.27 mW, which
+half of the cycles, and the stripe 210.9 mW with a 50% toggle stream in
+every chain while each tile still counts at its functional 26.23 mW, which
 bounds the stripe's share. The worst stripe points lie at the tile pins of
-tile 1 (VDD, 11.8 mV) and tile 6 (VSS, 12.1 mV) at a nominal 0.7 V. The split
+tile 1 (VDD, 7.9 mV) and tile 6 (VSS, 8.1 mV) at a nominal 0.7 V. The split
 held by the sign-off is 0.6% for the tile and 1.8% for the stripe, 2.4% in
 all at the measured peak.
 
@@ -791,7 +795,8 @@ captured data are then wrong on good parts, and static timing does not see
 it, because it holds ``scan_en`` constant in each mode. A timed simulation
 of the final routed stripe and tiles gives the zero-delay unload of every
 chain under the rule at SS and at FF, and a run at SS with the rule broken
-gives 12,393 wrong bits (the run record Release 1.1).
+gives 12,393 wrong bits on release 1.1's netlists (the run record Release
+1.1).
 
 Paths the chiplet adds
 ----------------------
@@ -814,7 +819,7 @@ manifest. The Liberty models are written from the sign-off parasitics and
 from constraints without a driving cell on the inputs, because the model
 would count it into every arc from a clock port. Every functional port's
 setup and hold slack from the stripe's model lies within 1% of the period
-(11.8 ps) of flat timing on the same parasitics at SS and FF, 8.7 ps at
+(11.8 ps) of flat timing on the same parasitics at SS and FF, 8.5 ps at
 worst, on a decoded-op input at SS (``make handoff-model-check``).
 
 .. list-table::
@@ -880,8 +885,7 @@ Open items
 The items that remain open at either level are kept, each with its figures
 and reason, in the project's `list of pending sign-off items
 <../signoff/pending>`_. None of them is a sign-off check. For integration
-they come to these: the tile places above the 52% utilization its frozen
-outline was sized for, 52 of the stripe's own flops (the TAP, the APB reset
+they come to these: 52 of the stripe's own flops (the TAP, the APB reset
 synchronizer and the scan clock generator) are on no chain, and a few
 mutants that no test can tell from the design survive at each level. The
 IR analysis assumed VDD at the south-west bump, and a chiplet that lands the

@@ -373,7 +373,9 @@ words.
 
 In the stripe each row's bus passes a west retiming register, the four tiles
 of the row from west to east and an east retiming register. A word on
-``row<R>_bus_in_*`` in cycle t is on ``row<R>_bus_out_*`` in cycle t+6.
+``row<R>_bus_in_*`` in cycle t is on ``row<R>_bus_out_*`` in cycle t+6. Like
+the tiles' bus stages, the retiming registers drive their valid output as
+the valid register ANDed with the synchronized bus reset.
 
 
 Configuration
@@ -1092,8 +1094,14 @@ functional power. Static drop scales with current, so the limit is
 from its M6 pins to its cells, and 1.8% in the stripe, from the bumps to the
 tile pins. Peak means ten ops per cycle with the most eliminations and
 back-to-back restores, with activity from the testbench's sustained workload.
-Scan shift, with all eight tiles shifting at 50% toggle, is held to the same
-limits in a second power configuration of each level.
+The tile's power check takes the workload's back-to-back restore window,
+300 cycles of ten-op groups with five eliminated moves and a zero idiom
+each and chained mispredicts, which the bench marks with ``peak_from_ns``
+and ``peak_to_ns``. There the tile draws 26.23 mW and drops 0.318% (VDD)
+and 0.314% (VSS) inside itself, and the stripe, with each tile at that
+power, draws 220.8 mW and drops 1.130% and 1.159% (the whole sign-off runs
+of commit ee156e4). Scan shift, with all eight tiles shifting at 50% toggle,
+is held to the same limits in a second power configuration of each level.
 
 
 Floorplan
@@ -1159,11 +1167,11 @@ the middle, on the flow's own extraction.
 Below the muxes the tree builder's branches hold the row-end registers and
 the channel logic to the mean of the tile registers, whose internal
 insertion (about 180 ps at SS) the tile views give. By the layout flow's own
-report of the routed stripe, the stripe's registers switch at 407.2 ps at SS
-and 274.3 ps at FF on average, and the tile registers lie within -14.3 to
--0.8 ps of that mean at SS and -6.0 to +3.6 ps at FF. Column 0, whose mux
-also clocks the west row ends and the channel registers, runs about 10 ps
-later than the other columns. The channel registers are kept within about
+report of the routed stripe, the stripe's registers switch at 410.2 ps at SS
+and 277.7 ps at FF on average, and the tile registers lie within -24.0 to
++15.2 ps of that mean at SS and -14.4 to +11.6 ps at FF. Column 0, whose mux
+also clocks the west row ends and the channel registers, runs about 35 ps
+(SS) and 23 ps (FF) later than the other columns. The channel registers are kept within about
 320 um of that mux, because its tree is balanced to its farthest sink.
 
 The stripe routes signals to M7. M8 and M9 carry power only. M7 vertical

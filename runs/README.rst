@@ -355,6 +355,17 @@ markers. A dash means the stage did not produce the figure.
      - 0
      - 11,060 (tile), 2,685 (stripe)
      - `release_1_1`_
+   * - stripe-outline-9
+     - stripe
+     - routing and stream-out with the gated row-end valid; SIGNOFF PASS at
+       both levels with record, the tile's layout unchanged
+     - 59.0
+     - 0
+     - 22.4
+     - -
+     - 0
+     - 2,577 (own cells)
+     - `row_end_valid`_
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_first_placement: tile_first_placement.rst
@@ -372,6 +383,7 @@ markers. A dash means the stage did not produce the figure.
 .. _tile_utilization: tile_utilization.rst
 .. _outline_52: outline_52.rst
 .. _release_1_1: release_1_1.rst
+.. _row_end_valid: row_end_valid.rst
 
 Runs of the RTL and testbench are recorded in `free_list_timing`_,
 `tile_bench_first_rtl`_, `tile_mutants`_ and `stripe_mutant_tests`_, and
