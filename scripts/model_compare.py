@@ -61,6 +61,8 @@ for line in untimed[:20]:
     print(f"FAIL  timed in one run only: {line}")
 count = sum(len(values) for values in groups.values())
 if failures or untimed:
-    sys.exit(f"FAIL  {failures} of {count} checks differ by more than {arguments.percent:g}% of the period, "
-             f"{len(untimed)} timed in one run only")
+    # on standard output after the table, so that the line stands alone in a log
+    print(f"FAIL  {failures} of {count} checks differ by more than {arguments.percent:g}% of the period, "
+          f"{len(untimed)} timed in one run only", flush=True)
+    sys.exit(1)
 print(f"pass  {count} checks within {arguments.percent:g}% of the period")
