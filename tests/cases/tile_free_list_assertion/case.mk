@@ -12,4 +12,4 @@ CASE_VARS_tile_free_list_assertion = BENCH_LEVEL=rename_tile BENCH_ARGS=+test=re
 CASE_GOOD_tile_free_list_assertion = BENCH_LEVEL=rename_tile BENCH_ARGS=+test=reset
 CASE_EXPECT_tile_free_list_assertion = FAIL  [0-9]+ assertions of the RTL reported failed in .*, at .*rename_tile\.sv:[0-9]+
 CASE_CONTROL_tile_free_list_assertion = yes
-CASE_TIME_tile_free_list_assertion = 10 s
+CASE_TIME_tile_free_list_assertion = 2 s
