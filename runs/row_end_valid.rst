@@ -265,7 +265,8 @@ have put CI near 35 minutes by estimate, so ``make ci`` now runs the two levels'
 function checks and the layout part side by side (``make -j3``, 4 cores a
 sign-off call). In a clean clone of ee156e4 with an empty home folder,
 ``.ci/run`` passed in 1,481 s (24 min 41 s), while the whole sign-off runs
-above used the same machine.
+above used the same machine. In a clean clone of ea6e835, with only ``make
+check-cases`` (4 threads) beside it, it passed in 1,196 s (19 min 56 s).
 
 Clock figures
 =============
