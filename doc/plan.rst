@@ -908,15 +908,16 @@ Scan, the clock tree, timing repair and hold buffers take the routed tile
 to about 89,000 cells, which route at 52.9% of the core in the 52%
 outline.
 
-The stripe's own logic is small. Its synthesis gives 4,787 cells, of which
+The stripe's own logic is small. Its synthesis gives 4,779 cells, of which
 2,285 are registers, mostly the row-end bus registers. Every switching port
 has a buffer beside its pin, 7,393 in all, so the stripe's own cells before
 the clock tree number about 12,200. The clock tree and hold repair add the
 rest. With the clock entering over the middle of the spine and hold repair
 using delay cells (see the stripe's clock distribution in Floorplan), the
-routed stripe holds about 19,700 of its own cells, of which about 4,500 are
-hold buffers. The stock tree from the west end had needed 18,772 hold
-buffers.
+routed stripe of commit ee156e4 holds 25,062 of its own cells, of which
+9,768 are hold buffers, a third of them on the row-end bus inputs. The
+stock tree from the west end had needed 18,772 hold buffers in the first
+outline.
 
 Pins
 ----
