@@ -795,8 +795,8 @@ captured data are then wrong on good parts, and static timing does not see
 it, because it holds ``scan_en`` constant in each mode. A timed simulation
 of the final routed stripe and tiles gives the zero-delay unload of every
 chain under the rule at SS and at FF, and a run at SS with the rule broken
-gives 12,393 wrong bits on release 1.1's netlists (the run record Release
-1.1).
+gives 11,718 wrong bits (the run record Row-end valid, sampled assertions
+and the peak power).
 
 Paths the chiplet adds
 ----------------------

@@ -299,3 +299,16 @@ run record Tile and stripe in the 52% outline:
 
 The row-end bus inputs take 3.1 buffers an endpoint (3.7 in trial 8), and
 the row-end bus outputs 22 buffers where trial 8 had 1,125.
+
+Test cases
+==========
+
+``make check-cases CASES_SIGNOFF=1`` on this build ran all 27 cases of the
+default and sign-off groups in 10 min 12 s; ``tests/cases/README.rst`` lists
+their lines. The long case ``stripe_scan_en_together`` then ran alone
+(``CASES_LONG=1``), 84 min 28 s, and failed as expected on this build's
+netlists, with the tester rule broken:
+
+.. code-block:: text
+
+   SCAN_EN FAIL 11718 mismatches, 0 unknown bits, 0 clock errors, 0 unload bits out of place (5068 s)

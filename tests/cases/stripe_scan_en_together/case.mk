@@ -12,4 +12,4 @@ CASE_KEEP_stripe_scan_en_together = $(TILE_BUILD)/final.odb $(STRIPE_BUILD)/fina
 CASE_VARS_stripe_scan_en_together = SCAN_EN_TESTER=together SCAN_EN_CORNERS=ss SCAN_EN_PARASITICS=extracted
 CASE_EXPECT_stripe_scan_en_together = SCAN_EN FAIL [1-9][0-9]* mismatches
 CASE_GROUP_stripe_scan_en_together = long
-CASE_TIME_stripe_scan_en_together = 79 min (4,727 s recorded for the timed run)
+CASE_TIME_stripe_scan_en_together = 84 min (5,068 s recorded for the timed run)
