@@ -266,7 +266,9 @@ function checks and the layout part side by side (``make -j3``, 4 cores a
 sign-off call). In a clean clone of ee156e4 with an empty home folder,
 ``.ci/run`` passed in 1,481 s (24 min 41 s), while the whole sign-off runs
 above used the same machine. In a clean clone of ea6e835, with only ``make
-check-cases`` (4 threads) beside it, it passed in 1,196 s (19 min 56 s).
+check-cases`` (4 threads) beside it, it passed in 1,196 s (19 min 56 s), and
+in a clean clone of b6a24f5, alone on the machine, in 1,416 s (23 min 36 s):
+the stripe's mutants took 1,410 s of it, and set its length.
 
 Clock figures
 =============
